@@ -307,7 +307,8 @@ Receive
 A data word popped at edge e leaves on ``fab_rx_*`` after edge e + 4. Its
 receive descriptor for link byte i (0 to 15) is byte i of receive table entry
 ``s``. A descriptor with bit 7 set writes link byte i to fabric byte
-``descriptor[5:0]`` and sets ``fab_rx_valid`` for that byte. When two link bytes
+``descriptor[5:0]`` and sets ``fab_rx_valid`` for that byte. Bit 6 of every
+descriptor is ignored. When two link bytes
 of one word name the same fabric byte, the higher-numbered link byte is taken.
 Fabric bytes that no link byte names are zero with their valid bit clear.
 ``fab_rx_slot`` is ``s``. In a cycle with no data word (a hole, a popped ALIGN,
@@ -414,11 +415,18 @@ Compression rules
 * A sample that does not fit into the local FIFO is dropped and counted. When
   the next sample fits, an overflow record with the count is written, followed at
   once by a key record for that sample.
+* A sample fits when the local FIFO, counted at the start of the cycle before
+  the merge takes a word, has room for the sample's words and one entry more.
+  An overflow record and the key that follows it are written in the same cycle
+  and need room for three words and one more.
+* A sample with no changed word writes nothing, even while an overflow record
+  is waiting.
 * One FIFO entry is reserved for the trigger record. A trigger request is latched
   while the ring is running and no trigger is pending or in its window. The
-  trigger record is written in the cycle after the request, ahead of any sample
-  of that cycle, into the reserved entry if needed. Later requests are ignored
-  until capture is started again.
+  trigger record carries the time of the cycle in which ``trig_in`` was high. It
+  is written in the next cycle, ahead of any sample of that cycle, into the
+  reserved entry if needed. Later requests are ignored until capture is started
+  again.
 
 Merge and egress
 ^^^^^^^^^^^^^^^^
@@ -427,12 +435,13 @@ Local words (from the compressor) and downstream words (from ``rx_trace``) wait
 in their own FIFOs of 16 words. In each cycle the merge takes one word,
 alternating between the two FIFOs when both hold words, and writes it to the ring
 while capture runs. It never waits for the link. A downstream word that finds its
-FIFO full is dropped and counted; a drop record with the count is queued ahead of
-the next downstream word that fits.
+FIFO full is dropped and counted. A drop record with the count, with source bit
+1, is queued ahead of the next downstream word that fits.
 
 While forwarding is enabled, each local word that the merge takes is also offered
 to the egress FIFO of 16 words. If it is full the word is skipped and counted,
 and the egress takes nothing more until the first word of the next key record.
+Every local word refused in that time is counted too.
 Downstream words never enter the egress.
 
 Trace on the link
@@ -442,7 +451,8 @@ Trace travels in the free bytes of slot words, in ascending byte order, as
 16-byte words with byte j holding bits 8j+7:8j. Framing restarts at every ALIGN.
 ``tx_trace`` takes a word from the egress FIFO when it starts a word, or sends an
 idle word if the FIFO is empty. It keeps the word until its last byte has been
-sent. A word cut short by ALIGN is sent again from byte 0 after the ALIGN.
+sent. A word cut short by ALIGN, an idle word included, is sent again from byte
+0 after the ALIGN.
 ``rx_trace`` discards a part-received word at ALIGN, drops idle words and sets the
 source bit on the rest.
 
@@ -454,7 +464,9 @@ write pointer and the wrapped flag and starts capture (state running). In the
 running state words are written at the write pointer, which wraps freely. When
 the local trigger record is written, its address is kept in ``TRIG_PTR``, the
 state becomes triggered, and exactly ``POST_COUNT`` further words are written
-before the state becomes stopped. Only a local trigger record starts the window.
+before the state becomes stopped. With ``POST_COUNT`` at 0 the trigger record is
+the last word written. ``wrapped`` is set when the write pointer rolls over from
+1,023 to 0. Only a local trigger record starts the window.
 Clearing ``CTRL.capture`` stops capture at once (state idle). In the idle and
 stopped states the ring can be read over APB.
 
