@@ -267,7 +267,8 @@ transmit one.
 Loss of alignment sets the sticky status bit ``align_lost``, flushes the deskew
 FIFOs and starts the ALIGN hunt again. It is caused by any of:
 
-* a write into a full deskew FIFO (``DESKEW_DEPTH + 3`` entries),
+* a write into a full deskew FIFO (``DESKEW_DEPTH + 3`` entries) at an edge
+  with no pop,
 * a pop in which some lanes hold ALIGN and others data,
 * at the edge on which the last lane's ALIGN is written, any lane holding more
   than ``DESKEW_DEPTH`` words behind its ALIGN,
@@ -642,8 +643,8 @@ each step.
    * - stop
      - 10
      - frozen
-     - own reset released and the other side's stop bit seen: to cleared, and the
-       pointer is cleared
+     - own reset released for seven cycles and the other side's stop bit seen:
+       to cleared, and the pointer is cleared
    * - cleared
      - 11
      - zero
@@ -654,8 +655,13 @@ each step.
      - own reset, or the other side seen in stop: to stop. The other side's stop
        bit seen low: to run
 
-Each side's reset value is stop. The state bits leave one cycle after the state
-register, so a cleared pointer is on its way through the synchronizer before its
-clear bit. A side uses the other's pointer only in settle and run. The buffer
+Each side's reset value is stop. The seven-cycle wait in stop lets a stop bit
+left over from the other side's last pass through cleared die out before it is
+taken as a new stop, because a side that cleared on such a stale bit would clear
+its pointer while the other side counts against it. The state bits leave one
+cycle after the state register, so a cleared pointer is on its way through the
+synchronizer before its clear bit. The pointers themselves have no reset. They
+are cleared by the step from stop to cleared, so a reset alone never moves a
+pointer that the other side may still be reading. A side uses the other's pointer only in settle and run. The buffer
 restarts empty, and neither side reads a pointer that has not been cleared. A
 receive side outside run and settle drops its words.
