@@ -1,0 +1,136 @@
+{
+  "top": "ravine_tmx",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/lane_rx.sv",
+    "rtl/lane_deskew.sv",
+    "rtl/deskew_ctrl.sv",
+    "rtl/rx_slot.sv",
+    "rtl/rx_scatter.sv",
+    "rtl/rx_trace.sv",
+    "rtl/tx_slot.sv",
+    "rtl/tx_gather.sv",
+    "rtl/tx_trace.sv",
+    "rtl/lane_tx.sv",
+    "rtl/probe_compress.sv",
+    "rtl/trace_merge.sv",
+    "rtl/ring_ctrl.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/csr.sv",
+    "rtl/ravine_tmx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ravine_tmx_tb",
+    "files": [
+      "tb/ravine_tmx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=slots200",
+      "+test=echo",
+      "+test=idle_nofree",
+      "+test=overflow",
+      "+test=skew",
+      "+test=resets",
+      "+test=apb_reset",
+      "+test=cut_trace",
+      "+test=trigger"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ravine_tmx_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ravine_tmx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
