@@ -409,7 +409,9 @@ Compression rules
 
 * Each sample is compared word by word with the last sample written (a key or a
   sample record). A sample with no changed word writes nothing.
-* The first record after probe capture is enabled is a key record.
+* The first record after ``probe_enable`` is set, and the first after capture is
+  started, is a key record. Samples dropped before capture starts are not
+  reported in the new capture.
 * After a key record at most 255 sample records follow; the next record is
   written as a key.
 * A sample whose delta time would exceed 65,535 is written as a key record.

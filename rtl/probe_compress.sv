@@ -231,17 +231,21 @@ module probe_compress (
       wrote <= grant;
       used <= used_after[taken];
 
-      if (!enable_b || drop)
+      // A new capture starts its record stream afresh with a key, and drops
+      // from before it are not reported into it.
+      if (!enable_b || drop || capture_start)
         force_key <= 1'b1;
       else if (grant && make_key)
         force_key <= 1'b0;
 
       if (drop)
         overflow_pending <= 1'b1;
-      else if (grant && make_key)
+      else if (capture_start || (grant && make_key))
         overflow_pending <= 1'b0;
 
-      if (drop && !(&drop_run))
+      if (capture_start)
+        drop_run <= 16'(drop);
+      else if (drop && !(&drop_run))
         drop_run <= drop_run + 16'd1;
       else if (grant && make_key)
         drop_run <= '0;
@@ -262,7 +266,7 @@ module probe_compress (
       end
 
       if (capture_start)
-        sample_drops <= '0;
+        sample_drops <= 16'(drop);
       else if (drop && !(&sample_drops))
         sample_drops <= sample_drops + 16'd1;
     end

@@ -1,6 +1,6 @@
 // Ravine-TMX top: four-lane link muxer between the SerDes lanes and the fabric
 module ravine_tmx #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         rx_clk0,
