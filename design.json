@@ -98,18 +98,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload",
-      "+test=slots200",
-      "+test=echo",
-      "+test=idle_nofree",
-      "+test=overflow",
-      "+test=skew",
-      "+test=resets",
-      "+test=apb_reset",
-      "+test=cut_trace",
-      "+test=trigger"
+      "+test=workload +seed=1 +verilator+error+limit+100",
+      "+test=slots200 +seed=1 +far_ppm=-200 +verilator+error+limit+100",
+      "+test=echo +seed=1 +verilator+error+limit+100",
+      "+test=idle_far +seed=1 +verilator+error+limit+100",
+      "+test=overflow +seed=1 +verilator+error+limit+100",
+      "+test=skew +seed=1 +verilator+error+limit+100",
+      "+test=resets +seed=1 +verilator+error+limit+100",
+      "+test=apb_reset +seed=1 +verilator+error+limit+100",
+      "+test=no_free_tx +seed=1 +verilator+error+limit+100",
+      "+test=tx_restart +seed=1 +verilator+error+limit+100",
+      "+test=align_cut +seed=1 +verilator+error+limit+100",
+      "+test=trigger +seed=1 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/spec.rst",
