@@ -1,0 +1,161 @@
+# Ravine-TMX implementation flow through placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# OpenROAD threads go in the environment, so that a new thread count does
+# not rerun a stage. Synthesis always uses 4.
+export THREADS ?= 4
+DESKEW_DEPTH ?= 4
+RTL          ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/asap7/ravine_tmx/base
+LOGS    := $(BUILD)/logs
+STAMPS  := $(BUILD)/stamps
+SDC     := $(sort $(wildcard constraints/*.sdc))
+COMMON  := flow/scripts/load_design.tcl flow/scripts/report.tcl $(SDC)
+
+SYNTH_ODB     := $(RESULTS)/1_synth.odb
+FLOORPLAN_ODB := $(BUILD)/2_1_floorplan.odb
+SWAPPED_ODB   := $(BUILD)/2_2_scan_swapped.odb
+GLOBAL_ODB    := $(BUILD)/3_1_global_place.odb
+STITCHED_ODB  := $(BUILD)/3_2_scan_stitched.odb
+PLACED_ODB    := $(BUILD)/3_3_place.odb
+PLACED_DEF    := $(BUILD)/3_3_place.def
+
+STAMP    := python3 flow/scripts/stamp.py --stamps $(STAMPS)
+OPENROAD := openroad -no_init -no_splash -exit
+HOOK     := flow/scripts/scan_hook.sh
+
+# The platform overwrites DONT_USE_CELLS, so the extended list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=4 DESKEW_DEPTH=$(DESKEW_DEPTH) \
+	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan global-place place cts global-route route finish gds layout-reports \
+	ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff
+
+synth:
+	@mkdir -p $(LOGS)
+	$(STAMP) synth --inputs $(RTL) flow/config.mk \
+	  --outputs $(SYNTH_ODB) $(RESULTS)/1_2_yosys.v -- \
+	  bash -c '$(ORFS) clean_synth && $(ORFS) synth'
+
+floorplan: synth
+	$(STAMP) floorplan --inputs $(SYNTH_ODB) flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
+	  flow/scripts/pdn.tcl $(COMMON) --outputs $(FLOORPLAN_ODB) -- \
+	  env INPUT_ODB=$(SYNTH_ODB) OUTPUT_ODB=$(FLOORPLAN_ODB) STAGE=floorplan \
+	  $(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/scripts/floorplan.tcl
+	$(STAMP) scan-swap --inputs $(FLOORPLAN_ODB) $(HOOK) --optional scripts/scan_swap.tcl \
+	  --outputs $(SWAPPED_ODB) -- \
+	  $(HOOK) scripts/scan_swap.tcl $(FLOORPLAN_ODB) $(SWAPPED_ODB) $(LOGS)/2_2_scan_swap.log
+	@$(HOOK) --warn scripts/scan_swap.tcl
+
+global-place: floorplan
+	$(STAMP) global-place --inputs $(SWAPPED_ODB) flow/scripts/global_place.tcl flow/scripts/pins.tcl \
+	  $(COMMON) --outputs $(GLOBAL_ODB) -- \
+	  env INPUT_ODB=$(SWAPPED_ODB) OUTPUT_ODB=$(GLOBAL_ODB) STAGE=global_place \
+	  $(OPENROAD) -log $(LOGS)/3_1_global_place.log flow/scripts/global_place.tcl
+	$(STAMP) scan-stitch --inputs $(GLOBAL_ODB) $(HOOK) --optional scripts/scan_stitch.tcl \
+	  --outputs $(STITCHED_ODB) -- \
+	  $(HOOK) scripts/scan_stitch.tcl $(GLOBAL_ODB) $(STITCHED_ODB) $(LOGS)/3_2_scan_stitch.log
+	@$(HOOK) --warn scripts/scan_stitch.tcl
+
+place: global-place
+	$(STAMP) place --inputs $(STITCHED_ODB) flow/scripts/place.tcl $(COMMON) \
+	  --outputs $(PLACED_ODB) $(PLACED_DEF) -- \
+	  env INPUT_ODB=$(STITCHED_ODB) OUTPUT_ODB=$(PLACED_ODB) OUTPUT_DEF=$(PLACED_DEF) STAGE=place \
+	  $(OPENROAD) -log $(LOGS)/3_3_place.log flow/scripts/place.tcl
+
+# CI: both modes on the stitched global placement, legalized in memory
+ci-flow: global-place
+	env INPUT_ODB=$(STITCHED_ODB) SDC_FILE=constraints/ravine_tmx_func.sdc CHECK_LEGALIZE=1 \
+	  $(OPENROAD) -log $(LOGS)/ci_checks_func.log flow/scripts/ci_checks.tcl
+	env INPUT_ODB=$(STITCHED_ODB) SDC_FILE=constraints/ravine_tmx_shift.sdc CHECK_LEGALIZE=1 \
+	  $(OPENROAD) -log $(LOGS)/ci_checks_shift.log flow/scripts/ci_checks.tcl
+
+ci-checks: place
+	env INPUT_ODB=$(PLACED_ODB) SDC_FILE=constraints/ravine_tmx_func.sdc \
+	  $(OPENROAD) -log $(LOGS)/ci_checks_func.log flow/scripts/ci_checks.tcl
+	env INPUT_ODB=$(PLACED_ODB) SDC_FILE=constraints/ravine_tmx_shift.sdc \
+	  $(OPENROAD) -log $(LOGS)/ci_checks_shift.log flow/scripts/ci_checks.tcl
+
+picture: place
+	$(STAMP) picture --inputs $(PLACED_DEF) flow/scripts/picture.py --outputs $(BUILD)/ravine_tmx_placed.png -- \
+	  klayout -zz -r flow/scripts/picture.py -rd def_file=$(PLACED_DEF) -rd png_file=$(BUILD)/ravine_tmx_placed.png
+
+# Clock trees, routing and finishing
+CTS_ODB   := $(BUILD)/4_cts.odb
+GRT_ODB   := $(BUILD)/5_1_grt.odb
+ROUTE_ODB := $(BUILD)/5_route.odb
+FINAL     := $(BUILD)/results
+FINAL_PNG := $(BUILD)/ravine_tmx_routed.png
+
+cts: place
+	$(STAMP) cts --inputs $(PLACED_ODB) flow/scripts/cts.tcl $(COMMON) --outputs $(CTS_ODB) -- \
+	  env INPUT_ODB=$(PLACED_ODB) OUTPUT_ODB=$(CTS_ODB) STAGE=cts \
+	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
+
+global-route: cts
+	$(STAMP) global-route --inputs $(CTS_ODB) flow/scripts/route.tcl $(COMMON) --outputs $(GRT_ODB) -- \
+	  env INPUT_ODB=$(CTS_ODB) OUTPUT_ODB=$(GRT_ODB) STAGE=global_route ROUTE_STEP=global \
+	  $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/route.tcl
+
+route: global-route
+	$(STAMP) route --inputs $(GRT_ODB) flow/scripts/route.tcl $(COMMON) --outputs $(ROUTE_ODB) -- \
+	  env INPUT_ODB=$(GRT_ODB) OUTPUT_ODB=$(ROUTE_ODB) STAGE=detailed_route ROUTE_STEP=detailed \
+	  $(OPENROAD) -log $(LOGS)/5_2_route.log flow/scripts/route.tcl
+
+finish: route
+	@mkdir -p $(FINAL)
+	$(STAMP) finish --inputs $(ROUTE_ODB) flow/scripts/finish.tcl $(COMMON) \
+	  --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef -- \
+	  env INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(FINAL)/6_final.odb OUTPUT_DEF=$(FINAL)/6_final.def \
+	  OUTPUT_VERILOG=$(FINAL)/6_final.v OUTPUT_SPEF=$(FINAL)/6_final.spef STAGE=final \
+	  $(OPENROAD) -log $(LOGS)/6_finish.log flow/scripts/finish.tcl
+
+gds: finish
+	$(STAMP) gds --inputs $(FINAL)/6_final.def flow/scripts/gds.py --outputs $(FINAL)/6_final.gds $(FINAL_PNG) -- \
+	  klayout -zz -r flow/scripts/gds.py -rd def_file=$(FINAL)/6_final.def \
+	  -rd gds_file=$(FINAL)/6_final.gds -rd png_file=$(FINAL_PNG)
+
+layout-reports: finish
+	env INPUT_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/report_gray.tcl
+	env INPUT_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/report_clocks.tcl
+	env DATABASES="$(FLOORPLAN_ODB) $(PLACED_ODB) $(FINAL)/6_final.odb" $(OPENROAD) scripts/report_vt.tcl
+
+# Project checks that sign-off does not make
+model-check:
+	python3 model/gen_cases.py --check
+
+xcheck:
+	tests/xcheck/run.sh
+
+scan-shift: place
+	tests/scan/run.sh --odb $(PLACED_ODB)
+
+ci-floorplan: place
+	env PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD) -threads 4 scripts/check_floorplan.tcl
+
+# Sign-off: each --only run gets its own folder, since a run empties it
+SIGNOFF := signoff run signoff/ravine_tmx.toml -j $(THREADS)
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+
+ci-early: place
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/ci_early
+
+# The README's test command
+ci: model-check xcheck ci-function ci-flow ci-floorplan ci-early
+
+signoff: gds layout-reports scan-shift xcheck model-check
+	signoff run signoff/ravine_tmx.toml -j $(THREADS) --out build/signoff/ravine_tmx
+
+clean:
+	rm -rf $(BUILD)

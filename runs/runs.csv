@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,2026-12-21,338bc71-dirty,global_place,195.9,0.0,-16.4,0.193,n/a,12797.2,102457
+place-01,2026-12-21,338bc71-dirty,place,154.2,0.0,-12.6,n/a,n/a,12317.7,90215
+place-02,2026-12-21,f7cfcd9-dirty,global_place,115.7,0.0,-18.1,0.195,n/a,12104.6,90508
+place-02,2026-12-21,f7cfcd9-dirty,place,100.6,0.0,-13.6,n/a,n/a,11572.3,77128
+place-03,2026-12-22,97f991b,global_place,122.5,0.0,-18.0,0.195,n/a,12098.1,90436
+place-03,2026-12-22,97f991b,place,110.7,0.0,-14.0,n/a,n/a,11567.3,77058
+place-04,2026-12-22,9d4f3cc,global_place,107.9,0.0,-18.4,0.193,n/a,12097.7,90443
+place-04,2026-12-22,9d4f3cc,place,95.8,0.0,-14.4,0,n/a,11565.0,77058
+place-05,2026-12-22,9d4f3cc,global_place,107.9,0.0,-18.4,0.193,n/a,12097.7,90443
+place-05,2026-12-22,9d4f3cc,place,97.6,0.0,-14.4,0,n/a,11705.2,77379
