@@ -146,7 +146,7 @@ ci-floorplan: place
 SIGNOFF := signoff run signoff/ravine_tmx.toml -j $(THREADS)
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/ci_early

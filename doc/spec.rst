@@ -462,9 +462,26 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times taller than wide, sized so that standard
-cells and macros fill 52% of the core at the first placement. The first cut is
-about 140 um by 210 um, and the outline is fixed at RTL freeze. The origin is the
-south-west corner.
+cells and macros fill 52% of the core at the first placement. The plan's first
+cut was about 140 um by 210 um, but synthesis gave about 10,600 um2 of cells
+rather than the 6,900 um2 assumed, so the outline grew. It is fixed at RTL
+freeze (see below). The origin is the south-west corner.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 162.00 um
+     - 241.92 um
+     - 39,191 um2
+   * - Core
+     - 157.68 um
+     - 237.60 um
+     - 37,465 um2
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +534,16 @@ and stitched by placement after global placement. There are thirteen chains:
 ``pclk``. No chain ends on a synchronizer's first flop. In ``shift`` mode
 ``scan_en`` is held at 1 and all six clocks run at 10 ns. The clock gates take
 ``scan_en`` as their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records this section. The outline above
+is frozen with it. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is made as an ECO on the frozen database.
+
+The last changes before the freeze were a reset on the fabric receive and
+gather data registers (the bench saw a stale byte at the first reset edge), the
+seven-cycle wait in the elastic buffer handshake (a randomized reset bench with
+a metastability model cleared a pointer still in use), and a key record at each
+capture start (the bench found an overflow record from before the start).

@@ -9,3 +9,8 @@ place-04,2026-12-22,9d4f3cc,global_place,107.9,0.0,-18.4,0.193,n/a,12097.7,90443
 place-04,2026-12-22,9d4f3cc,place,95.8,0.0,-14.4,0,n/a,11565.0,77058
 place-05,2026-12-22,9d4f3cc,global_place,107.9,0.0,-18.4,0.193,n/a,12097.7,90443
 place-05,2026-12-22,9d4f3cc,place,97.6,0.0,-14.4,0,n/a,11705.2,77379
+route-01,2026-12-22,9d4f3cc,cts,10.4,0.0,-3.9,n/a,n/a,13040.7,91140
+route-01,2026-12-22,9d4f3cc,global_route,5.5,0.0,7.0,0,n/a,13095.4,91881
+route-01,2026-12-22,9d4f3cc,detailed_route (stopped after pass 0),n/a,n/a,n/a,0,32992,13095.4,91881
+route-02,2026-12-22,6fb1993,cts,11.4,0.0,-4.5,n/a,n/a,13167.5,91333
+route-02,2026-12-22,6fb1993,global_route,5.9,0.0,8.4,0,n/a,13215.2,91981
