@@ -444,7 +444,9 @@ FIFO full is dropped and counted. A drop record with the count, with source bit
 While forwarding is enabled, each local word that the merge takes is also offered
 to the egress FIFO of 16 words. If it is full the word is skipped and counted,
 and the egress takes nothing more until the first word of the next key record.
-Every local word refused in that time is counted too.
+Every local word refused in that time is counted too. When forwarding is
+switched on, the egress starts at the next key record, and the words before it
+are not counted.
 Downstream words never enter the egress.
 
 Trace on the link
@@ -550,7 +552,8 @@ register shared by both tables. The write with k = 3 commits the 128-bit entry
 addressed table. A read returns the stored entry's bits. A table can be accessed
 only while its direction is disabled (``rx_enable`` for the receive table,
 ``tx_enable`` for the transmit table). Otherwise the access ends with
-``apb_pslverr`` high, a write changes nothing, and a read returns 0.
+``apb_pslverr`` high, a write changes nothing (staging words included), and a
+read returns 0.
 
 Ring access
 ^^^^^^^^^^^
@@ -645,8 +648,9 @@ each step.
    * - stop
      - 10
      - frozen
-     - own reset released for seven cycles and the other side's stop bit seen:
-       to cleared, and the pointer is cleared
+     - seven cycles spent in stop out of own reset, however stop was entered,
+       and the other side's stop bit seen: to cleared, and the pointer is
+       cleared
    * - cleared
      - 11
      - zero

@@ -356,6 +356,34 @@ module ravine_tmx_tb;
       {tx_expect_free[line], tx_expect_link[line]} = gather(tx_table[line % 256], tx_fabric[line]);
   endfunction
 
+  // Receive entries for trace-heavy phases. Half the slots leave all sixteen
+  // bytes free and the rest 15, 14, 13, 1 or a few, at random places, so the
+  // framing offset moves by every amount from word to word. Entry 2 always
+  // carries design bytes.
+  function automatic void varied_receive_table(input int count);
+    int free_count;
+    logic [15:0] free;
+    for (int entry = 0; entry < count; entry++) begin
+      case ($urandom_range(9))
+        0, 1, 2, 3, 4: free_count = 16;
+        5:             free_count = 15;
+        6:             free_count = 14;
+        7:             free_count = 13;
+        8:             free_count = 1;
+        default:       free_count = $urandom_range(2, 12);
+      endcase
+      if (entry == 2)
+        free_count = 5;
+      free = '0;
+      while ($countones(free) < free_count)
+        free[$urandom_range(15)] = 1'b1;
+      for (int i = 0; i < 16; i++)
+        rx_table[entry][8*i +: 8] = {!free[i], 7'($urandom)};
+    end
+    for (int line = 0; line < 1024; line++)
+      rx_expect[line] = scatter(rx_table[line % 256], rx_link[line], line % 256);
+  endfunction
+
   // Sentinel-filled reads, because these files have no fixed length
   task automatic load_burst();
     string probe_path = "tests/cases/probe_burst.hex";
@@ -471,12 +499,14 @@ module ravine_tmx_tb;
   int           far_assembly_count = 0;
   logic [127:0] far_sent [$];
   logic [127:0] far_echo [$];
+  int           far_trace_gap = 0;
   int           far_record = 0;
   bit           far_record_second = 0;
   logic [127:0] far_record_tail = '0;
 
   // Own records are key records with a running count as their time, so
-  // every word the far end sends is distinct.
+  // every word the far end sends is distinct. A nonzero gap puts on average
+  // that many idle words between records.
   function automatic logic [127:0] far_next_trace();
     logic [127:0] word = '0;
     logic [127:0] values;
@@ -485,6 +515,8 @@ module ravine_tmx_tb;
         if (far_record_second) begin
           word = far_record_tail;
           far_record_second = 0;
+        end else if (far_trace_gap > 0 && $urandom_range(far_trace_gap) != 0) begin
+          word = '0;
         end else begin
           values = {$urandom, $urandom, $urandom, $urandom};
           far_record++;
@@ -616,8 +648,9 @@ module ravine_tmx_tb;
   end
 
   //--------------------------------------------------------------------------
-  // Front-end cycle model: elastic buffers and deskew, from the front-end
-  // timing of the interface. It gives the pop edge of every word.
+  // Front-end cycle model: elastic buffers with their reset handshake, and
+  // deskew, from the front-end timing of the interface. It gives the pop
+  // edge of every word.
   //--------------------------------------------------------------------------
 
   typedef struct packed {
@@ -646,6 +679,28 @@ module ravine_tmx_tb;
   int          model_align_pops = 0;
   int          deskew_depth = 0;
 
+  // Elastic buffer reset handshake, bits (stop, clear), with each side's
+  // reset synchronizer and its view of the other side's state
+  localparam logic [1:0] HANDSHAKE_RUN     = 2'b00;
+  localparam logic [1:0] HANDSHAKE_SETTLE  = 2'b01;
+  localparam logic [1:0] HANDSHAKE_STOP    = 2'b10;
+  localparam logic [1:0] HANDSHAKE_CLEARED = 2'b11;
+
+  logic [1:0]  rx_reset_sync [4] = '{default: 2'b00};
+  logic [1:0]  rx_state [4] = '{default: HANDSHAKE_STOP};
+  logic [1:0]  rx_state_sent [4] = '{default: HANDSHAKE_STOP};
+  logic [1:0]  rx_view1 [4] = '{default: 2'b00};
+  logic [1:0]  rx_view2 [4] = '{default: 2'b00};
+  int          rx_stop_age [4] = '{default: 0};
+  logic [1:0]  core_reset_sync = 2'b00;
+  logic [1:0]  core_state [4] = '{default: HANDSHAKE_STOP};
+  logic [1:0]  core_state_sent [4] = '{default: HANDSHAKE_STOP};
+  logic [1:0]  core_view1 [4] = '{default: 2'b00};
+  logic [1:0]  core_view2 [4] = '{default: 2'b00};
+  int          core_stop_age [4] = '{default: 0};
+  bit          model_running [4] = '{default: 0};
+  bit          model_running_last [4] = '{default: 0};
+
   int          pop_kind [POP_HISTORY];
   int          pop_line [POP_HISTORY];
   bit          pop_optional [POP_HISTORY];
@@ -667,19 +722,59 @@ module ravine_tmx_tb;
     end
   end
 
+  // Seven cycles in stop out of reset are counted however stop was entered,
+  // because a stale stop bit can follow any pass through cleared.
+  function automatic logic [1:0] handshake_next(input logic [1:0] state, input logic [1:0] other,
+                                                input bit waited);
+    case (state)
+      HANDSHAKE_RUN:     return other[1] ? HANDSHAKE_STOP : HANDSHAKE_RUN;
+      HANDSHAKE_STOP:    return (other[1] && waited) ? HANDSHAKE_CLEARED : HANDSHAKE_STOP;
+      HANDSHAKE_CLEARED: return other[0] ? HANDSHAKE_SETTLE : HANDSHAKE_CLEARED;
+      default:    return other == HANDSHAKE_STOP ? HANDSHAKE_STOP : (other[1] ? HANDSHAKE_SETTLE : HANDSHAKE_RUN);
+    endcase
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : model_rx
     always @(posedge rx_clk[lane]) begin
       int kind;
+      bit in_reset;
+      bit clear;
       kind = int'(model_input[lane].kind);
-      if (kind == WORD_DATA || kind == WORD_ALIGN ||
-          (kind == WORD_SKIP && model_wptr[lane] - model_rptr_rx2[lane] < 4)) begin
+      in_reset = !rx_reset_sync[lane][1];
+      clear = !in_reset && rx_state[lane] == HANDSHAKE_STOP && rx_stop_age[lane] == 7 && rx_view2[lane][1];
+      if (clear) begin
+        model_wptr[lane] <= 0;
+      end else if (!in_reset && !rx_state[lane][1] &&
+                   (kind == WORD_DATA || kind == WORD_ALIGN ||
+                    (kind == WORD_SKIP && model_wptr[lane] - model_rptr_rx2[lane] < 4))) begin
         model_buffer[lane][model_wptr[lane] % 8] <= model_input[lane];
         model_wptr[lane] <= model_wptr[lane] + 1;
       end
       model_input[lane] <= '{kind: 3'(lane_kind(lane_rx_ctrl[lane], lane_rx_data[lane], lane)),
                              index: lane_rx_index[lane]};
-      model_rptr_rx1[lane] <= model_rptr[lane];
-      model_rptr_rx2[lane] <= model_rptr_rx1[lane];
+
+      // Handshake
+      if (in_reset) begin
+        rx_state[lane] <= HANDSHAKE_STOP;
+        rx_state_sent[lane] <= HANDSHAKE_STOP;
+        rx_stop_age[lane] <= 0;
+        rx_view1[lane] <= 2'b00;
+        rx_view2[lane] <= 2'b00;
+        model_rptr_rx1[lane] <= 0;
+        model_rptr_rx2[lane] <= 0;
+      end else begin
+        rx_state[lane] <= handshake_next(rx_state[lane], rx_view2[lane], rx_stop_age[lane] == 7);
+        rx_state_sent[lane] <= rx_state[lane];
+        if (rx_state[lane] != HANDSHAKE_STOP)
+          rx_stop_age[lane] <= 0;
+        else if (rx_stop_age[lane] < 7)
+          rx_stop_age[lane] <= rx_stop_age[lane] + 1;
+        rx_view1[lane] <= core_state_sent[lane];
+        rx_view2[lane] <= rx_view1[lane];
+        model_rptr_rx1[lane] <= model_rptr[lane];
+        model_rptr_rx2[lane] <= model_rptr_rx1[lane];
+      end
+      rx_reset_sync[lane] <= {rx_reset_sync[lane][0], rst_rx_n[lane]};
     end
   end
 
@@ -703,6 +798,9 @@ module ravine_tmx_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    bit core_in_reset;
+    bit running_fall;
+    logic [1:0] next_state;
     bit all_held;
     bit all_align;
     bit any_align;
@@ -714,19 +812,58 @@ module ravine_tmx_tb;
     model_word_t head;
     model_word_t word;
 
-    // Write pointer synchronizers and buffer read
+    // Write pointer synchronizers, buffer read and the core side of the
+    // handshake. The core reset also clears rx_enable.
+    core_in_reset = !core_reset_sync[1];
+    if (core_in_reset)
+      model_enabled = 0;
+    running_fall = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      model_wptr_core1[lane] <= model_wptr[lane];
-      model_wptr_core2[lane] <= model_wptr_core1[lane];
-      if (model_wptr_core2[lane] != model_rptr[lane]) begin
+      if (core_in_reset) begin
+        model_wptr_core1[lane] <= 0;
+        model_wptr_core2[lane] <= 0;
+      end else begin
+        model_wptr_core1[lane] <= model_wptr[lane];
+        model_wptr_core2[lane] <= model_wptr_core1[lane];
+      end
+      if (!core_in_reset && core_state[lane] == HANDSHAKE_STOP && core_stop_age[lane] == 7 && core_view2[lane][1]) begin
+        model_rptr[lane] <= 0;
+        model_output[lane] <= '{kind: 3'(WORD_HOLE), index: '1};
+      end else if (!core_in_reset && !core_state[lane][1] && model_wptr_core2[lane] != model_rptr[lane]) begin
         model_output[lane] <= model_buffer[lane][model_rptr[lane] % 8];
         model_rptr[lane] <= model_rptr[lane] + 1;
       end else begin
         model_output[lane] <= '{kind: 3'(WORD_HOLE), index: '1};
       end
-      if (model_wptr[lane] - model_rptr[lane] > 8)
+      if (core_state[lane] == HANDSHAKE_RUN && rx_state[lane] == HANDSHAKE_RUN &&
+          model_wptr[lane] - model_rptr[lane] > 8)
         fail($sformatf("bench model: elastic buffer of lane %0d overflows", lane));
+
+      if (model_running_last[lane] && !model_running[lane])
+        running_fall = 1;
+      if (core_in_reset) begin
+        core_state[lane] <= HANDSHAKE_STOP;
+        core_state_sent[lane] <= HANDSHAKE_STOP;
+        core_stop_age[lane] <= 0;
+        core_view1[lane] <= 2'b00;
+        core_view2[lane] <= 2'b00;
+        model_running[lane] <= 0;
+        model_running_last[lane] <= 0;
+      end else begin
+        next_state = handshake_next(core_state[lane], core_view2[lane], core_stop_age[lane] == 7);
+        core_state[lane] <= next_state;
+        core_state_sent[lane] <= core_state[lane];
+        if (core_state[lane] != HANDSHAKE_STOP)
+          core_stop_age[lane] <= 0;
+        else if (core_stop_age[lane] < 7)
+          core_stop_age[lane] <= core_stop_age[lane] + 1;
+        core_view1[lane] <= rx_state_sent[lane];
+        core_view2[lane] <= core_view1[lane];
+        model_running[lane] <= next_state == HANDSHAKE_RUN;
+        model_running_last[lane] <= model_running[lane];
+      end
     end
+    core_reset_sync <= {core_reset_sync[0], rst_core_n};
 
     // Pop from the FIFO contents held before this edge
     kind = WORD_HOLE;
@@ -789,6 +926,8 @@ module ravine_tmx_tb;
       end
       if (overflow)
         model_lose("a write into a full deskew FIFO");
+      else if (running_fall)
+        model_lose("an elastic buffer left the running state");
       else if (!model_aligned && new_align && model_found[0] && model_found[1] &&
                model_found[2] && model_found[3]) begin
         skewed = -1;
@@ -1597,6 +1736,46 @@ module ravine_tmx_tb;
     end
   endfunction
 
+  // Our trace at the far end against the local words in the ring. It must be
+  // an exact subsequence that starts, and resumes after every skip, at the
+  // first word of a key record. Returns the number of resumptions.
+  function automatic int check_egress(input logic [127:0] received [$], input logic [127:0] local_words [$],
+                                      input string where);
+    int position = 0;
+    int resumes = 0;
+    int found;
+    for (int i = 0; i < received.size(); i++) begin
+      found = -1;
+      for (int j = position; j < local_words.size() && found < 0; j++)
+        if (local_words[j] == received[i])
+          found = j;
+      if (found < 0) begin
+        fail($sformatf("%s: far-end word %0d (%032h) is not among the local ring words from %0d on", where,
+                       i, received[i], position));
+        return resumes;
+      end
+      if (i == 0 || found != position) begin
+        if (received[i][127:126] != 2'b01 || received[i][124:122] != 3'd1) begin
+          fail($sformatf("%s: the far end's copy %s at local ring word %0d (%032h), not at the first word of a key record",
+                         where, i == 0 ? "starts" : "resumes after a skip", found, received[i]));
+          return resumes;
+        end
+        if (i > 0)
+          resumes++;
+      end
+      position = found + 1;
+    end
+    return resumes;
+  endfunction
+
+  function automatic int drop_total(input logic [127:0] words [$]);
+    int total = 0;
+    foreach (words[i])
+      if (words[i][127:126] == 2'b01 && words[i][124:122] == 3'd3)
+        total += int'(words[i][121:106]);
+    return total;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Ring readout
   //--------------------------------------------------------------------------
@@ -1657,7 +1836,7 @@ module ravine_tmx_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   //--------------------------------------------------------------------------
 
   task automatic wait_cycles(input int count);
@@ -2054,15 +2233,19 @@ module ravine_tmx_tb;
     finish_link_checks("no_free_tx");
   endtask
 
-  // Burst against its records, then overflow and a wrapped ring
+  // Burst against its records, then overflow and a wrapped ring, then a
+  // downstream flood
   task automatic test_overflow();
     logic [31:0] control = CTRL_RX | CTRL_TX | CTRL_CAPTURE | CTRL_PROBE;
+    logic [31:0] flood_control = control | CTRL_FORWARD;
     decode_result_t burst_result;
     decode_result_t wrap_result;
     logic [31:0] value;
     logic [127:0] expected;
     longint base_time;
     int mismatches = 0;
+    int dropped;
+    int resumes;
     far_trace_mode = FAR_TRACE_IDLE;
     load_burst();
     bring_up("mixed", "mixed", 16, 100, control);
@@ -2115,6 +2298,48 @@ module ravine_tmx_tb;
     if (int'(value[15:0]) < wrap_result.overflow_total)
       fail($sformatf("OVERFLOWS counts %0d samples, the ring's overflow records alone give %0d",
                      value[15:0], wrap_result.overflow_total));
+
+    // Downstream flood. Nearly every receive byte carries far-end trace while
+    // dense probes keep the merge alternating, so both the downstream FIFO
+    // and the egress overflow.
+    far_enable = 0;
+    write_ctrl(CTRL_TX);
+    varied_receive_table(16);
+    for (int entry = 0; entry < 16; entry++)
+      write_entry(RX_TABLE_BASE, entry, rx_table[entry]);
+    far_trace_mode = FAR_TRACE_OWN;
+    far_trace_gap = 4;
+    write_ctrl(flood_control & ~(CTRL_CAPTURE | CTRL_PROBE));
+    restart_far_end(8);
+    wait_aligned("overflow, flood");
+    link_received.delete();
+    restart_capture(flood_control);
+    far_trace_gap = 0;
+    probe_mode = PROBE_DENSE;
+    wait_cycles(300);
+
+    // A slower far end lets the last drop record through
+    probe_mode = PROBE_OFF;
+    far_trace_gap = 4;
+    wait_cycles(100);
+    write_ctrl(flood_control & ~CTRL_CAPTURE);
+    collect_ring(1024);
+    require(!ring_wrapped, "flood: the ring wrapped, so not every drop record can be counted");
+    void'(decode_local(ring_local, "flood ring, local", 1, 0));
+    check_downstream(ring_down, "flood ring, downstream");
+    dropped = drop_total(ring_down);
+    reg_read(REG_OVERFLOWS, value);
+    require(int'(value[31:16]) == dropped,
+            $sformatf("flood: OVERFLOWS counts %0d downstream words dropped, the ring's drop records give %0d",
+                      value[31:16], dropped));
+    require(dropped > 32, $sformatf("flood: only %0d downstream words dropped", dropped));
+    resumes = check_egress(link_received, ring_local, "flood, trace at the far end");
+    reg_read(REG_EGRESS_SKIPS, value);
+    require(int'(value[15:0]) == ring_local.size() - link_received.size(),
+            $sformatf("flood: EGRESS_SKIPS is %0d, but %0d of %0d local ring words never reached the far end",
+                      value[15:0], ring_local.size() - link_received.size(), ring_local.size()));
+    require(resumes > 0, "flood: the egress never skipped and resumed");
+    note($sformatf("flood: %0d downstream words dropped, egress resumed %0d times", dropped, resumes));
     finish_link_checks("overflow");
   endtask
 
@@ -2140,11 +2365,20 @@ module ravine_tmx_tb;
                                                 deskew_depth, status));
     require(model_losses == losses, $sformatf("bench model lost alignment: %s", model_loss_reason));
 
+    // A third hole overflows the FIFO of lane 0 alone
+    rx_pause[1] = 1;
+    wait_cycles(100);
+    read_status(status);
+    require(status[1] && !status[0],
+            $sformatf("skew %0d with three holes on the late lane: STATUS %08h, expected align_lost and not aligned",
+                      deskew_depth, status));
+    require(model_losses > losses, "bench model did not flag the third hole on the late lane");
+
     // One word more than DESKEW_DEPTH
     write_ctrl(CTRL_TX);
     far_enable = 0;
     wait_cycles(40);
-    lane_offset[1] = lane_offset[1] + 2;
+    lane_offset[1] = lane_offset[1] + 3;
     lane_skew[1] = deskew_depth + 1;
     reg_write(REG_STATUS, 32'h6);
     read_status(status);
@@ -2181,6 +2415,52 @@ module ravine_tmx_tb;
     restart_far_end(8);
     wait_aligned($sformatf("after rst_rx%0d_n", lane));
     wait_cycles(300);
+  endtask
+
+  task automatic rx_lane_pulse(input int lane, input int periods);
+    rst_rx_n[lane] = 1'b0;
+    #(rx_period * periods);
+    rst_rx_n[lane] = 1'b1;
+  endtask
+
+  // Short resets of one lane's receive side, a second one `gap` core cycles
+  // after the first if gap is not negative, with the far end's ALIGN sent
+  // `offset` ns after the first is asserted. The bench model follows the
+  // handshake, so it knows whether the lane is writing again when the ALIGN
+  // arrives and whether the lanes align on it.
+  task automatic rx_reset_align(input int lane, input int periods, input int gap, input real offset);
+    logic [31:0] status;
+    note($sformatf("rst_rx%0d_n low for %0d periods%s, ALIGN sent %0.1f ns after it", lane, periods,
+                   gap < 0 ? "" : $sformatf(" twice, %0d cycles apart", gap), offset));
+    far_enable = 0;
+    wait_cycles(20);
+    fork
+      begin
+        rx_lane_pulse(lane, periods);
+        if (gap >= 0) begin
+          #(core_period * gap);
+          rx_lane_pulse(lane, periods);
+        end
+      end
+      begin
+        #(offset);
+        far_enable = 1;
+      end
+    join
+    wait_cycles(80);
+    read_status(status);
+    if (status[0] != model_aligned)
+      fail($sformatf("STATUS.aligned is %0d after the ALIGN that followed rst_rx%0d_n, the lane model gives %0d",
+                     status[0], lane, model_aligned));
+    if (model_aligned) begin
+      note("the lanes aligned on that ALIGN");
+    end else begin
+      note("the lane missed that ALIGN, so the far end sends another");
+      restart_far_end(8);
+      wait_aligned($sformatf("after rst_rx%0d_n and a missed ALIGN", lane));
+    end
+    reg_write(REG_STATUS, 32'h2);
+    wait_cycles(50);
   endtask
 
   task automatic core_reset(input int periods, input logic [31:0] control);
@@ -2249,6 +2529,7 @@ module ravine_tmx_tb;
   // Resets in mid-traffic
   task automatic test_resets();
     logic [31:0] control = CTRL_RX | CTRL_TX;
+    real align_offsets [8] = '{11.0, 12.0, 13.0, 14.0, 15.0, 17.0, 20.0, 24.0};
     far_trace_mode = FAR_TRACE_IDLE;
     bring_up("mixed", "mixed", 32, 16, control);
     restart_far_end(8);
@@ -2256,8 +2537,30 @@ module ravine_tmx_tb;
     wait_cycles(300);
     rx_lane_reset(1, 3);
     rx_lane_reset(3, 60);
+    foreach (align_offsets[i])
+      rx_reset_align(0, 3, -1, align_offsets[i]);
+    rx_reset_align(0, 4, 6, 30.0);
+    rx_reset_align(0, 3, 12, 34.0);
     core_reset(3, control);
     core_reset(50, control);
+
+    // Lane 0 reset inside a core reset, and another just after one
+    fork
+      core_reset(6, control);
+      begin
+        @(negedge rst_core_n);
+        #(2.5);
+        rx_lane_pulse(0, 8);
+      end
+    join
+    fork
+      core_reset(4, control);
+      begin
+        @(posedge rst_core_n);
+        #(3.5);
+        rx_lane_pulse(0, 3);
+      end
+    join
     require(link_aligns >= 3, "resets: the transmitter did not restart after each core reset");
     finish_link_checks("resets");
   endtask
@@ -2296,6 +2599,7 @@ module ravine_tmx_tb;
   task automatic test_apb_reset();
     logic [31:0] data;
     logic [127:0] entry;
+    logic [127:0] staged;
     bit error;
     bit done;
     real delays [6] = '{0.5, 4.0, 9.0, 13.0, 21.0, 37.0};
@@ -2389,6 +2693,28 @@ module ravine_tmx_tb;
     reg_write(REG_CTRL, 32'h0);
     apb_access(1, RING_BASE, 32'h1, data, error, done);
     require(error, "ring write did not end with an error");
+
+    // Staging words outlive other accesses, and either table commits them
+    staged = {$urandom, $urandom, $urandom, $urandom};
+    for (int k = 0; k < 3; k++)
+      reg_write(RX_TABLE_BASE + 16 * 100 + 4 * k, staged[32*k +: 32]);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_POST_COUNT, 32'h155);
+    reg_write(REG_SLOTS, 32'h07);
+    reg_read(REG_ID, data);
+    reg_read(REG_STATUS, data);
+    read_entry(TX_TABLE_BASE, 0, entry);
+    reg_write(RX_TABLE_BASE + 16 * 100 + 12, staged[127:96]);
+    read_entry(RX_TABLE_BASE, 100, entry);
+    require(entry == staged, $sformatf("receive table entry 100 reads %032h, staged as %032h with other accesses between",
+                                       entry, staged));
+    staged = {$urandom, $urandom, $urandom, $urandom};
+    for (int k = 0; k < 3; k++)
+      reg_write(RX_TABLE_BASE + 16 * 101 + 4 * k, staged[32*k +: 32]);
+    reg_write(TX_TABLE_BASE + 16 * 101 + 12, staged[127:96]);
+    read_entry(TX_TABLE_BASE, 101, entry);
+    require(entry == staged, $sformatf("transmit table entry 101 reads %032h, staged through the receive table as %032h",
+                                       entry, staged));
   endtask
 
   // Trace words cut by ALIGN, three slots with one free byte each
