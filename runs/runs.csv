@@ -14,3 +14,5 @@ route-01,2026-12-22,9d4f3cc,global_route,5.5,0.0,7.0,0,n/a,13095.4,91881
 route-01,2026-12-22,9d4f3cc,detailed_route (stopped after pass 0),n/a,n/a,n/a,0,32992,13095.4,91881
 route-02,2026-12-22,6fb1993,cts,11.4,0.0,-4.5,n/a,n/a,13167.5,91333
 route-02,2026-12-22,6fb1993,global_route,5.9,0.0,8.4,0,n/a,13215.2,91981
+route-02,2026-12-22,6fb1993,detailed_route,n/a,n/a,n/a,0,4,13215.2,91981
+route-02,2026-12-22,6fb1993,final,23.2,0.0,1.8,0,4,13215.2,91981

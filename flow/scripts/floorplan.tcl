@@ -88,7 +88,13 @@ if {[llength $ring_macros] != 8 || [llength $table_macros] != 2} {
 # Ring: north band, two rows of four from the west edge, top row flush with
 # the core. Sorted by name, each pair holds the high and low halves of one bank.
 lassign [master_size fakeram_256x64] ring_width ring_height
-set ring_rows [list [expr {$core_uy - $ring_height}] [expr {$core_uy - 2 * $ring_height}]]
+
+# The rows stand 1 um apart. Abutted, the bottom pin of each lower macro lay
+# against the upper macro's M4 obstruction, and route-02 kept four M4 spacing
+# violations there.
+set ring_row_gap 1.0
+set ring_rows [list [expr {$core_uy - $ring_height}] \
+                 [expr {$core_uy - 2 * $ring_height - $ring_row_gap}]]
 set ring_offsets [list 0 [expr {$ring_width + $channel}] \
                     [expr {2 * $ring_width + $channel}] [expr {3 * $ring_width + 2 * $channel}]]
 set ring_orients {MY R0 MY R0}
