@@ -18,7 +18,7 @@ sign-off run.
    [INFO DRT-0199]   Number of violations = 4.
    Detailed route: FAIL, 4 violations, 0 antenna violations
    final: SS setup WNS 23.2 ps, TNS 0.0 ps; FF hold WNS 1.8 ps; 91981 cells, 13215.2 um2, utilization 57.8%
-   gds: wrote build/flow/results/6_final.gds, 137 cells, 18 via cells, 0 errors
+   gds: wrote build/final2/6_final.gds, 137 cells, 18 via cells, 0 errors
 
 Detailed routing took 71 minutes. The first pass took 21 minutes and the
 second 20, and the router then ran its remaining passes on four M4 spacing

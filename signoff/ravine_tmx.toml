@@ -62,7 +62,7 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1,verilator+error+limit+100"
 
 # Clock-domain crossings, one entry for each scheme of the specification
 [[crossing]]
