@@ -36,7 +36,20 @@ name = "scan_out*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.4]
 
-# Shift mode runs every clock at 10 ns, and other ports get 2 ns
+# Shift mode runs every clock at 10 ns, and other ports get 2 ns. Lane ports
+# keep counting from the clock pin there too.
+[[timing.port]]
+name = "lane_rx*"
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+against = "pin"
+
+[[timing.port]]
+name = "lane_tx*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+against = "pin"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -58,7 +58,9 @@ if {$step eq "global"} {
   # routed again incrementally.
   if {$overflow == 0} {
     global_route -start_incremental
-    repair_design
+    # Sign-off's extraction gave slews up to 23 ps over the 320 ps limit on
+    # pins that the global-route estimate had just inside it (route-02).
+    repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 10 -verbose
     detailed_placement
