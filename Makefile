@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 DESKEW_DEPTH=$(DESKEW_DEPTH) \
 	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan global-place place cts global-route route finish gds layout-reports \
+.PHONY: synth floorplan global-place place cts global-route route eco finish gds layout-reports \
 	ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff
 
 synth:
@@ -110,11 +110,24 @@ route: global-route
 	  env INPUT_ODB=$(GRT_ODB) OUTPUT_ODB=$(ROUTE_ODB) STAGE=detailed_route ROUTE_STEP=detailed \
 	  $(OPENROAD) -log $(LOGS)/5_2_route.log flow/scripts/route.tcl
 
-finish: route
+# ECO on the routed database: electrical repair with extracted parasitics
+ECO_ODB := $(BUILD)/5_3_eco.odb
+
+ROUTE_SPEF := $(BUILD)/5_route.spef
+
+eco: route
+	$(STAMP) route-spef --inputs $(ROUTE_ODB) flow/scripts/extract.tcl $(COMMON) --outputs $(ROUTE_SPEF) -- \
+	  env INPUT_ODB=$(ROUTE_ODB) OUTPUT_SPEF=$(ROUTE_SPEF) STAGE=extract \
+	  $(OPENROAD) -log $(LOGS)/5_2_extract.log flow/scripts/extract.tcl
+	$(STAMP) eco --inputs $(ROUTE_ODB) $(ROUTE_SPEF) flow/scripts/eco.tcl $(COMMON) --outputs $(ECO_ODB) -- \
+	  env INPUT_ODB=$(ROUTE_ODB) INPUT_SPEF=$(ROUTE_SPEF) OUTPUT_ODB=$(ECO_ODB) STAGE=eco \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
+
+finish: eco
 	@mkdir -p $(FINAL)
-	$(STAMP) finish --inputs $(ROUTE_ODB) flow/scripts/finish.tcl $(COMMON) \
+	$(STAMP) finish --inputs $(ECO_ODB) flow/scripts/finish.tcl $(COMMON) \
 	  --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef -- \
-	  env INPUT_ODB=$(ROUTE_ODB) OUTPUT_ODB=$(FINAL)/6_final.odb OUTPUT_DEF=$(FINAL)/6_final.def \
+	  env INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$(FINAL)/6_final.odb OUTPUT_DEF=$(FINAL)/6_final.def \
 	  OUTPUT_VERILOG=$(FINAL)/6_final.v OUTPUT_SPEF=$(FINAL)/6_final.spef STAGE=final \
 	  $(OPENROAD) -log $(LOGS)/6_finish.log flow/scripts/finish.tcl
 

@@ -41,16 +41,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
-set changed 0
+# Cells that are new, resized or moved
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getMaster] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+
+# Their neighbours within 2 um lose pin access to the new shapes (DRT-1231
+# stopped the first ECO on an untouched neighbour's pin), so the wires of
+# every net on a changed cell or a neighbour are routed again.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set regions {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend regions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set touched [dict create]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
-  incr changed
+  set box [$inst getBBox]
+  set near 0
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -58,13 +87,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed [llength $changed]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "ECO: $changed cells new, resized or moved, $neighbours cells near them, [dict size $touched] nets to route again"
 
 global_route -end_incremental
 detailed_route -droute_end_iter 20 -verbose 1

@@ -104,9 +104,15 @@ if {$step eq "global"} {
   puts "Detailed route: $antennas antenna violations"
 
   write_db $::env(OUTPUT_ODB)
-  if {$violations > 0 || $antennas > 0 || ![design_is_routed]} {
-    puts "Detailed route: FAIL, $violations violations, $antennas antenna violations"
+
+  # Open nets stop the flow. Violations go on to the ECO stage, and sign-off's
+  # routing check judges what is left.
+  if {![design_is_routed]} {
+    puts "Detailed route: FAIL, open nets remain"
     exit 1
+  }
+  if {$violations > 0 || $antennas > 0} {
+    puts "Detailed route: WARNING, $violations violations and $antennas antenna violations left for the ECO stage"
   }
 } else {
   error "ROUTE_STEP must be global or detailed, not $step"
