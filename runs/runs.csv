@@ -16,3 +16,4 @@ route-02,2026-12-22,6fb1993,cts,11.4,0.0,-4.5,n/a,n/a,13167.5,91333
 route-02,2026-12-22,6fb1993,global_route,5.9,0.0,8.4,0,n/a,13215.2,91981
 route-02,2026-12-22,6fb1993,detailed_route,n/a,n/a,n/a,0,4,13215.2,91981
 route-02,2026-12-22,6fb1993,final,23.2,0.0,1.8,0,4,13215.2,91981
+eco-01,2026-12-22,5c8f120,eco (stopped by DRT-1231),n/a,n/a,n/a,n/a,n/a,n/a,n/a
