@@ -28,11 +28,19 @@ foreach inst [$block getInsts] {
 
 repair_design -slew_margin 10 -cap_margin 10
 
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
     $inst setPlacementStatus PLACED
+    lappend moving [$inst getName]
   }
+}
+
+# New and resized cells keep two sites from their neighbours, so that no pin
+# beside them loses its access (eco-01 stopped with DRT-1231 without this).
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 2 -right 2
 }
 detailed_placement
 foreach inst [$block getInsts] {
