@@ -19,18 +19,27 @@ if {$ravine_mode eq "func"} {
   set apb_budget 2000
 }
 
-# Lanes
-# The PHY abuts the west edge and launches and captures on the clock as it
-# leaves the PHY, so lane budgets count from the clock pin.
-foreach lane {0 1 2 3} {
-  set_input_delay -clock rx_clk$lane $lane_budget [get_ports "lane_rx${lane}_data\[*\] lane_rx${lane}_ctrl"]
-  set_output_delay -clock core_clk -max $lane_budget [get_ports "lane_tx${lane}_data\[*\] lane_tx${lane}_ctrl"]
-  set_output_delay -clock core_clk -min 0 [get_ports "lane_tx${lane}_data\[*\] lane_tx${lane}_ctrl"]
-}
-
 # Reference for every budget that counts from the mean clock arrival
 foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk} {
   set outside($clock) [at_mean_arrival $clock]
+}
+
+# Lanes
+# In func the PHY abuts the west edge and launches and captures on the clock
+# as it leaves the PHY, so lane budgets count from the clock pin. In shift the
+# tester drives the lanes like every other port, so the 2 ns budgets count
+# from the mean clock arrival.
+foreach lane {0 1 2 3} {
+  if {$ravine_mode eq "func"} {
+    set rx_reference [list -clock rx_clk$lane]
+    set tx_reference [list -clock core_clk]
+  } else {
+    set rx_reference $outside(rx_clk$lane)
+    set tx_reference $outside(core_clk)
+  }
+  set_input_delay {*}$rx_reference $lane_budget [get_ports "lane_rx${lane}_data\[*\] lane_rx${lane}_ctrl"]
+  set_output_delay {*}$tx_reference -max $lane_budget [get_ports "lane_tx${lane}_data\[*\] lane_tx${lane}_ctrl"]
+  set_output_delay {*}$tx_reference -min 0 [get_ports "lane_tx${lane}_data\[*\] lane_tx${lane}_ctrl"]
 }
 
 # Fabric, probe and trigger

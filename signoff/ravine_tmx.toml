@@ -36,20 +36,8 @@ name = "scan_out*"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.4]
 
-# Shift mode runs every clock at 10 ns, and other ports get 2 ns. Lane ports
-# keep counting from the clock pin there too.
-[[timing.port]]
-name = "lane_rx*"
-modes = ["shift"]
-input_ns = [2.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "lane_tx*"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
+# Shift mode runs every clock at 10 ns, and every port gets 2 ns there,
+# counted from the mean clock arrival.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
