@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan global-place place cts global-route route eco finish gds layout-reports \
-	ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff
+	ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff drop-report
 
 synth:
 	@mkdir -p $(LOGS)
@@ -169,6 +169,10 @@ ci: model-check xcheck ci-function ci-flow ci-floorplan ci-early
 
 signoff: gds layout-reports scan-shift xcheck model-check
 	signoff run signoff/ravine_tmx.toml -j $(THREADS) --out build/signoff/ravine_tmx
+
+# Drop inside and outside the reserved M7 band, from the sign-off run's IR results
+drop-report:
+	python3 scripts/report_drop.py --ir-dir build/signoff/ravine_tmx/ir --def $(FINAL)/6_final.def
 
 clean:
 	rm -rf $(BUILD)

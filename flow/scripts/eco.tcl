@@ -96,6 +96,16 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [llength $changed]
+if {$changed == 0} {
+  # Nothing to route again
+  global_route -end_incremental
+  puts "ECO: no cell new, resized or moved, the routing stands"
+  global_connect
+  check_placement
+  write_db $::env(OUTPUT_ODB)
+  exit 0
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

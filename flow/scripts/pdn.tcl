@@ -10,9 +10,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M7 stops at the blockage over the middle third of the core. M6 is twice
-# the stock width so that it carries the supply across that band alone.
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.385
+# M7 stops at the blockage over the middle third of the core, so M6 alone
+# carries the supply across that band. 0.544 um is the widest M6 that the
+# technology allows, so the straps also stand twice as close as M5's. At
+# 5.4 um, the table macros in the band dropped VDD by 2.548% (route-02).
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.385
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
