@@ -199,7 +199,9 @@ All other budgets count from the mean clock arrival at the registers.
 
 Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_L``. In
 ``shift`` all six clocks run at 10 ns, ``scan_en`` is held at 1, and the scan
-ports keep the budgets above. The other ports are given 2.0 ns in ``shift``.
+ports keep the budgets above. The other ports are given 2.0 ns in ``shift``,
+the lanes included, and there every budget counts from the mean clock arrival,
+because the tester, not the PHY, drives and samples the lanes.
 Chains 0 to 7 run on ``core_clk``, 8 to 11 on ``rx_clk0`` to ``rx_clk3``, and 12
 on ``pclk``.
 
@@ -479,7 +481,13 @@ APB
 ---
 
 The APB port follows APB3 with wait states. ``apb_pready`` is low until the
-access completes. Addresses are byte addresses and bits 1:0 are ignored.
+access completes. Addresses are byte addresses and bits 1:0 are ignored. The
+bridge samples ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` once per
+access, when it sends the request to the core side. That is the first ``pclk``
+cycle of the access, or, for an access that directly follows the previous one,
+the cycle in which the previous request and acknowledge have both returned low.
+APB3 requires the master to hold the three until ``apb_pready``, and a change
+after they are sampled is ignored.
 
 .. list-table::
    :header-rows: 1

@@ -119,8 +119,10 @@ Every failure is listed in ``signoff/pending`` with its figure and cause:
    * - sdc
      - shift-mode lane ports
      - the configuration held them to the mean clock arrival
-     - counted from the clock pin, as in func; ``--only sdc`` on the same
-       database then passed 27 of 27 items
+     - first counted from the clock pin in the configuration, which passed
+       ``--only sdc`` but failed the lock check, since only the locked limits
+       may set a budget's reference; now the shift SDC counts them from the
+       mean clock arrival
    * - goals
      - ``bench_link_gbps`` 127.96
      - the figure cannot reach 128 with SKIP and ALIGN on the link

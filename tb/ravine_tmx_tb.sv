@@ -1390,6 +1390,44 @@ module ravine_tmx_tb;
     apb_penable = 1'b0;
   endtask
 
+  // A master that breaks APB3: address, direction and write data change with
+  // the access phase and stay changed until apb_pready. Two idle pclk cycles
+  // ahead let the handshake settle, so the bridge samples the first cycle.
+  task automatic apb_access_moved(input bit write, input int address, input logic [31:0] wdata,
+                                  input int moved_address, input logic [31:0] moved_wdata,
+                                  output logic [31:0] rdata, output bit error);
+    int waits = 0;
+    error = 0;
+    rdata = '0;
+    wait_pclk(2);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = 16'(address);
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_pwrite = !write;
+    apb_paddr = 16'(moved_address);
+    apb_pwdata = moved_wdata;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (++waits > 400) begin
+        fail($sformatf("APB access of %04h moved to %04h hangs", address, moved_address));
+        break;
+      end
+    end
+    #(1.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   task automatic reg_write(input int address, input logic [31:0] value);
     logic [31:0] ignored;
     bit error;
@@ -2464,10 +2502,6 @@ module ravine_tmx_tb;
   endtask
 
   task automatic core_reset(input int periods, input logic [31:0] control);
-    logic [31:0] value;
-    logic [127:0] entry;
-    bit error;
-    bit done;
     note($sformatf("rst_core_n low for %0d periods", periods));
     model_optional = 1;
     link_stop_allowed = 1;
@@ -2476,6 +2510,15 @@ module ravine_tmx_tb;
     rst_core_n = 1'b0;
     #(core_period * periods);
     rst_core_n = 1'b1;
+    core_restart(control);
+  endtask
+
+  // Checks and link bring-up once rst_core_n has been released
+  task automatic core_restart(input logic [31:0] control);
+    logic [31:0] value;
+    logic [127:0] entry;
+    bit error;
+    bit done;
     core_release_edge = cycle;
     time_offset_known = 0;
     apb_access(0, REG_CTRL, '0, value, error, done);
@@ -2496,6 +2539,78 @@ module ravine_tmx_tb;
     restart_far_end(8);
     wait_aligned("after rst_core_n");
     wait_cycles(300);
+  endtask
+
+  // The shortest legal core reset, three periods from `phase` ns after a
+  // core edge, while every cycle carries a changed sample. With trigger_late
+  // the trigger request is sampled at the last edge before the reset acts.
+  // The next capture must open with a key record for a sample taken after
+  // capture was enabled again, timed from the release, with nothing from
+  // before the reset.
+  task automatic probe_core_reset(input real phase, input int lead, input bit trigger_late,
+                                  input logic [31:0] control);
+    logic [31:0] trace_control = control | CTRL_CAPTURE | CTRL_PROBE;
+    logic [127:0] first;
+    decode_result_t result;
+    longint enable_from;
+    longint enable_to;
+    longint first_edge;
+    string where = $sformatf("resets, capture after rst_core_n at %0.2f ns", phase);
+    string trigger_note = "";
+
+    if (trigger_late)
+      trigger_note = ", trigger request at the last edge before it acts";
+    restart_capture(trace_control);
+    probe_mode = PROBE_DENSE;
+    wait_cycles(lead);
+    note($sformatf("rst_core_n low for 3 periods from %0.2f ns after an edge, in dense probe traffic%s", phase,
+                   trigger_note));
+    model_optional = 1;
+    link_stop_allowed = 1;
+    @(posedge core_clk);
+    #(phase);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(3.0 * core_period);
+        rst_core_n = 1'b1;
+      end
+      if (trigger_late) begin
+        @(posedge core_clk);
+        @(negedge core_clk);
+        trig_in = 1'b1;
+        @(negedge core_clk);
+        trig_in = 1'b0;
+      end
+    join
+    core_restart(control);
+
+    // Capture again with the probes still changing every cycle
+    enable_from = cycle;
+    write_ctrl(trace_control);
+    enable_to = cycle;
+    wait_cycles(10);
+    probe_mode = PROBE_OFF;
+    wait_cycles(40);
+    write_ctrl(control);
+    collect_ring(1024);
+    if (ring_local.size() == 0) begin
+      fail($sformatf("%s: no local record reached the ring", where));
+      return;
+    end
+    first = ring_local[0];
+    require(first[127:126] == 2'b01 && first[124:122] == 3'd1,
+            $sformatf("%s: the first local ring word is %032h, not the first word of a key record", where, first));
+    result = decode_local(ring_local, where, 0, 0);
+    if (time_offset_known) begin
+      first_edge = longint'(first[121:90]) + time_offset;
+      require(first_edge > enable_from && first_edge <= enable_to,
+              $sformatf("%s: the first key record is for edge %0d, outside the CTRL write from edge %0d to %0d",
+                        where, first_edge, enable_from, enable_to));
+    end
+    require(result.triggers == 0, $sformatf("%s: %0d trigger records, and no trigger was requested since the reset",
+                                            where, result.triggers));
+    require(result.samples > 0, $sformatf("%s: no sample record after the first key record", where));
   endtask
 
   // Transmit restart after a core reset alone and after tx_enable toggles
@@ -2543,6 +2658,12 @@ module ravine_tmx_tb;
     rx_reset_align(0, 3, 12, 34.0);
     core_reset(3, control);
     core_reset(50, control);
+
+    // Shortest core reset in dense probe traffic, at four phases
+    probe_core_reset(0.15, 40, 0, control);
+    probe_core_reset(0.40, 75, 1, control);
+    probe_core_reset(0.65, 120, 0, control);
+    probe_core_reset(0.90, 33, 1, control);
 
     // Lane 0 reset inside a core reset, and another just after one
     fork
@@ -2600,6 +2721,8 @@ module ravine_tmx_tb;
     logic [31:0] data;
     logic [127:0] entry;
     logic [127:0] staged;
+    logic [127:0] kept;
+    logic [127:0] written;
     bit error;
     bit done;
     real delays [6] = '{0.5, 4.0, 9.0, 13.0, 21.0, 37.0};
@@ -2715,6 +2838,42 @@ module ravine_tmx_tb;
     read_entry(TX_TABLE_BASE, 101, entry);
     require(entry == staged, $sformatf("transmit table entry 101 reads %032h, staged through the receive table as %032h",
                                        entry, staged));
+
+    // Accesses whose address, direction and write data move after sampling
+    reg_write(REG_SLOTS, 32'h21);
+    reg_write(REG_POST_COUNT, 32'h0C4);
+    apb_access_moved(1, REG_SLOTS, 32'h5A, REG_POST_COUNT, 32'h3A5, data, error);
+    require(!error, "write of SLOTS moved to a read of POST_COUNT ended with an error");
+    reg_read(REG_SLOTS, data);
+    require(data == 32'h5A, $sformatf("SLOTS reads %08h after a write of 5A that moved to POST_COUNT", data));
+    reg_read(REG_POST_COUNT, data);
+    require(data == 32'h0C4, $sformatf("POST_COUNT reads %08h, changed by a write of SLOTS that moved to it", data));
+    apb_access_moved(0, REG_POST_COUNT, '0, REG_SLOTS, 32'hE7, data, error);
+    require(!error && data == 32'h0C4,
+            $sformatf("read of POST_COUNT moved to a write of SLOTS returned %08h, error %0d", data, error));
+    reg_read(REG_SLOTS, data);
+    require(data == 32'h5A, $sformatf("SLOTS reads %08h, written by a read of POST_COUNT that moved to it", data));
+
+    // The same for a transmit table entry, each word moved to the next entry
+    kept = {$urandom, $urandom, $urandom, $urandom};
+    written = ~kept;
+    write_entry(TX_TABLE_BASE, 41, kept);
+    for (int k = 0; k < 4; k++) begin
+      apb_access_moved(1, TX_TABLE_BASE + 16 * 40 + 4 * k, written[32*k +: 32],
+                       TX_TABLE_BASE + 16 * 41 + 4 * k, kept[32*k +: 32] ^ 32'h0F0F_0F0F, data, error);
+      require(!error, $sformatf("write of transmit table entry 40 word %0d, moved to entry 41, ended with an error",
+                                k));
+    end
+    apb_access_moved(0, TX_TABLE_BASE + 16 * 40 + 4, '0, TX_TABLE_BASE + 16 * 41 + 12, 32'hDEAD_BEEF, data, error);
+    require(!error && data == written[63:32],
+            $sformatf("read of transmit table entry 40 word 1, moved to a write of entry 41 word 3, returned %08h, error %0d",
+                      data, error));
+    read_entry(TX_TABLE_BASE, 40, entry);
+    require(entry == written, $sformatf("transmit table entry 40 reads %032h, written as %032h by moved accesses",
+                                        entry, written));
+    read_entry(TX_TABLE_BASE, 41, entry);
+    require(entry == kept, $sformatf("transmit table entry 41 reads %032h, kept as %032h while accesses moved to it",
+                                     entry, kept));
   endtask
 
   // Trace words cut by ALIGN, three slots with one free byte each
