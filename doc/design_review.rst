@@ -99,9 +99,11 @@ finding. Bench runs are named by their ``+test=`` plusarg.
      - The throughput figure could not fail, and SKIP was sent more often than
        the drift needs.
      - minor
-     - SKIP every 2,048 words. ``link_gbps`` counts only cycles that moved a
-       word, and ``payload_gbps`` is reported against the derived overhead.
-     - bench run ``workload``
+     - SKIP every 2,048 words. ``link_gbps`` counts the cycles that the
+       datapath loses of its own, and ``payload_gbps`` is reported against the
+       derived overhead. A planted bubble per thousand cycles in either
+       direction must fail the goal.
+     - bench run ``workload``, faults ``rx_bubble`` and ``tx_bubble``
    * - 13
      - The west edge was 14 um short for the lane groups and two ring rows.
      - minor

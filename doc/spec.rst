@@ -379,8 +379,25 @@ Each lane runs at 32 Gb/s, 32 bits per ``core_clk`` cycle, so four lanes carry
 words on SKIP and ALIGN. With 256 slots an ALIGN interval is 16,393 words: the
 16,384 words of the interval reach slot 248, so eight more slot words complete
 the round. It holds eight SKIP words (words 2,048 to 16,384) and one ALIGN, so
-the payload is 128 x 16,384 / 16,393 = 127.93 Gb/s. The link itself moves a word
-in every cycle, so ``link_gbps`` is 128.
+the payload is 128 x 16,384 / 16,393 = 127.93 Gb/s, which is what the testbench
+reports as ``payload_gbps``.
+
+``link_gbps`` counts only the cycles that the datapath loses of its own. It is
+128 Gb/s times one minus the lost fraction of core cycles in the measurement
+window, taken as the worse direction. On transmit a cycle is lost when no word
+(slot word, SKIP or ALIGN) leaves the lanes. On receive a cycle is lost when
+every lane holds a word in its elastic buffer or deskew FIFO and the deskew pops
+none. A receive cycle in which a lane has nothing to pop because the far end's
+SKIP was dropped is the link's own overhead, and it is not lost: even 200 ppm
+fast, the far end sends 16,385 poppable words in 16,393 word times, so the deskew
+can pop in at most 99.97% of core cycles. A correct design therefore scores
+exactly 128, and one bubble per thousand cycles in either direction brings it
+below 128.
+
+The testbench counts a receive cycle as lost when its cycle model, which tracks
+every lane's elastic buffer and deskew FIFO, pops a word that never shows on
+``fab_rx_*`` four cycles later. A popped ALIGN and a slot whose descriptors are
+all free show nothing, so a bubble exactly there is not counted.
 
 SKIP spacing
 ^^^^^^^^^^^^

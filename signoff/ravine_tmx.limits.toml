@@ -100,3 +100,8 @@ max = 5
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 5
+
+# Outline frozen at RTL freeze, 162.00 x 241.92 um, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39191.1

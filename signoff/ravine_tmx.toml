@@ -106,3 +106,18 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on apb_psel and always inserts wait states, so the access phase needs no separate sampling"
+
+# Planted bugs that the project's own figures and checks must catch. The
+# throughput bubbles are judged by the workload's link_gbps through an own
+# command, because the faults check takes no fault on goals.
+[[fault]]
+name = "rx_bubble"
+patch = "tests/faults/rx_bubble.patch"
+command = "tests/link/run.sh"
+says = "LINK FAIL: link_gbps"
+
+[[fault]]
+name = "tx_bubble"
+patch = "tests/faults/tx_bubble.patch"
+command = "tests/link/run.sh"
+says = "LINK FAIL: link_gbps"
