@@ -14,12 +14,18 @@ fail() {
 sources=(rtl/*.sv)
 if ! verilator --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work_dir/obj" --cc --main --exe \
-     --top-module ravine_tmx_tb -o bench --x-initial unique --x-assign unique \
+     --top-module ravine_tmx_tb --prefix Vbench -o bench --x-initial unique --x-assign unique \
      --output-groups 4 --output-split-cfuncs 1000 \
-     -Itb -Irtl tb/models/*.v "${sources[@]}" tb/ravine_tmx_tb.sv \
-     --build -j 4 >"$work_dir/build.log" 2>&1; then
+     -Itb -Irtl tb/models/*.v "${sources[@]}" tb/ravine_tmx_tb.sv >"$work_dir/build.log" 2>&1; then
   tail -20 "$work_dir/build.log"
-  fail "Verilator build error (log in $work_dir/build.log)"
+  fail "Verilator error (log in $work_dir/build.log)"
+fi
+
+# The default -Os takes many minutes on the bench's large functions
+if ! make -s -C "$work_dir/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+     >"$work_dir/compile.log" 2>&1; then
+  tail -20 "$work_dir/compile.log"
+  fail "C++ compile error (log in $work_dir/compile.log)"
 fi
 
 # The run may fail its own checks; only the figure is judged here
