@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan global-place place cts global-route route eco finish gds layout-reports \
-	views ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff drop-report
+	floorplan-picture views ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff drop-report
 
 synth:
 	@mkdir -p $(LOGS)
@@ -135,6 +135,15 @@ gds: finish
 	$(STAMP) gds --inputs $(FINAL)/6_final.def flow/scripts/gds.py --outputs $(FINAL)/6_final.gds $(FINAL_PNG) -- \
 	  klayout -zz -r flow/scripts/gds.py -rd def_file=$(FINAL)/6_final.def \
 	  -rd gds_file=$(FINAL)/6_final.gds -rd png_file=$(FINAL_PNG)
+
+# Floorplan picture of the final database, the source of doc/layout.png
+FLOORPLAN_PNG := $(BUILD)/ravine_tmx_floorplan.png
+
+floorplan-picture: finish
+	$(STAMP) floorplan-picture --inputs $(FINAL)/6_final.odb flow/scripts/picture_floorplan.py \
+	  --outputs $(FLOORPLAN_PNG) -- \
+	  env INPUT_ODB=$(FINAL)/6_final.odb OUTPUT_PNG=$(FLOORPLAN_PNG) \
+	  $(OPENROAD) -python flow/scripts/picture_floorplan.py
 
 # Hand-off views for chip integration, one OpenROAD session per corner
 VIEWS := $(BUILD)/views

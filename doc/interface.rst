@@ -151,6 +151,13 @@ its own domain.
 Every output is driven straight from a register, except ``scan_out``, which is
 tied low until scan insertion connects it to the last flop of its chain.
 
+Each transmit lane drives its 33 outputs from registers of its own, and no
+register drives the outputs of two lanes. This holds for ``lane_txn_ctrl`` too,
+although the four control bits always carry the same value. The registers can
+then sit in their lane group by the pins, and the abutting PHY sees lane-to-lane
+output skew from the lane groups alone, not from a register that reaches across
+the west edge.
+
 Port timing and loads
 ^^^^^^^^^^^^^^^^^^^^^
 

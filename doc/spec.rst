@@ -105,6 +105,19 @@ the lane outputs from registers at the west edge (T4).
      - ``lane_tx``
      - control word encoding, lane output registers
 
+Each ``lane_tx`` has its own 33 output registers, so that the registers of a
+lane can sit in its group by the pins and no register reaches across the west
+edge. The four ``lane_ctrl`` registers always hold the same value, and Yosys
+merges equal registers, which once left one flop in lane 3 driving the control
+outputs of all four lanes. ``lane_tx`` therefore puts a keep attribute on its
+register block. The slang front end passes it to every register of the block,
+and the merge then leaves them alone. In the netlist, each of the 132
+``lane_txn_*`` ports must be reached through buffers and inverters only, from a
+register of ``g_lane_tx[n]`` that reaches no port of another lane.
+``scripts/check_lane_outputs.tcl`` checks this on a netlist or a database, and
+for a placed database it also lists where each lane's registers sit against its
+pins.
+
 Trace
 ^^^^^
 
@@ -546,7 +559,13 @@ Scan
 
 The block has full scan, added after synthesis. Flops are mapped without
 ``DFFHQx4``, swapped to ``SDFHx*`` after floorplan by the project's own script,
-and stitched by placement after global placement. There are thirteen chains:
+and stitched after global placement in clock-tree order. Each flop belongs to the
+branch of its nearest clock gate (or, when ungated, to a compact piece of at most
+128 flops of its domain), a branch's flops are stitched one after another, and
+each chain visits its branches in a serpentine over their centres. A shift
+between two branches sees their difference in insertion delay as hold skew, so
+keeping the branches whole saves most of the hold buffers that a stitch by
+location alone would need. There are thirteen chains:
 0 to 7 on ``core_clk``, 8 to 11 on ``rx_clk0`` to ``rx_clk3`` and 12 on
 ``pclk``. No chain ends on a synchronizer's first flop. In ``shift`` mode
 ``scan_en`` is held at 1 and all six clocks run at 10 ns. The clock gates take
@@ -557,7 +576,9 @@ RTL freeze
 
 The RTL is frozen from the commit that records this section. The outline above
 is frozen with it. A later RTL change needs a reason from a report, a review
-finding or a failing test, and is made as an ECO on the frozen database.
+finding or a failing test. Such a change is synthesized again and rebuilt
+through the whole flow on the frozen outline. It is made as an ECO on the frozen
+database only where the change is asked for as an ECO.
 
 The last changes before the freeze were a reset on the fabric receive and
 gather data registers (the bench saw a stale byte at the first reset edge), the

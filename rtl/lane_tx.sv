@@ -14,6 +14,10 @@ module lane_tx #(
   localparam logic [31:0] SkipWord = 32'h0000_001C;
   localparam logic [31:0] AlignWord = 32'h0000_007C | (32'(LANE) << 8);
 
+  // The keep goes on the block because read_slang moves it to the block's
+  // registers. Without it opt_merge folds the four lanes' equal ctrl flops into
+  // one, which then drives every lane's pin from a single place.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lane_data <= IdleWord;

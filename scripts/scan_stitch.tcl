@@ -1,4 +1,4 @@
-# Scan stitching by placement, after global placement
+# Scan stitching in clock-tree order, after global placement
 set ::scan_report_procs_only 1
 source [file join [file dirname [info script]] scan_report.tcl]
 
@@ -79,20 +79,16 @@ proc split_units { units parts } {
             [split_units [lrange $sorted $cut end] [expr { $parts - $left_parts }]]]
 }
 
-# Snake through an even number of columns of equal count, so that the chain
-# starts and ends on the side of its scan ports
-proc snake_units { units in_point out_point } {
-  set count [unit_weight $units]
-  lassign [bounding_box $units] x_min y_min x_max y_max
-  set width [expr { max($x_max - $x_min, 1000) }]
-  set height [expr { max($y_max - $y_min, 1000) }]
-  set columns [expr { int(round(sqrt(double($count) * $width / (3.0 * $height)))) }]
+# Serpentine through an even number of columns of equal count, so that the
+# walk starts and ends on the side of in_point and heads for out_point
+proc serpentine { items columns in_point out_point } {
+  lassign [bounding_box $items] x_min y_min x_max y_max
   set columns [expr { max(2, $columns + $columns % 2) }]
-  set columns [expr { min($columns, max(1, [llength $units])) }]
+  set columns [expr { min($columns, max(1, [llength $items])) }]
 
   set from_west [expr { [lindex $in_point 0] <= [lindex $out_point 0] }]
   set from_south [expr { [lindex $in_point 1] <= ($y_min + $y_max) / 2 }]
-  set by_x [sort_units $units x]
+  set by_x [sort_units $items x]
   if { !$from_west } {
     set by_x [lreverse $by_x]
   }
@@ -109,6 +105,118 @@ proc snake_units { units in_point out_point } {
     lappend ordered {*}$slice
   }
   return $ordered
+}
+
+# Flops of one group
+proc snake_units { units in_point out_point } {
+  lassign [bounding_box $units] x_min y_min x_max y_max
+  set width [expr { max($x_max - $x_min, 1000) }]
+  set height [expr { max($y_max - $y_min, 1000) }]
+  set columns [expr { int(round(sqrt(double([unit_weight $units]) * $width / (3.0 * $height)))) }]
+  return [serpentine $units $columns $in_point $out_point]
+}
+
+# Groups of one chain, by their centres
+proc walk_groups { groups in_point out_point } {
+  lassign [bounding_box $groups] x_min y_min x_max y_max
+  set width [expr { max($x_max - $x_min, 1000) }]
+  set height [expr { max($y_max - $y_min, 1000) }]
+  set columns [expr { int(round(sqrt(double([llength $groups]) * $width / $height))) }]
+  return [serpentine $groups $columns $in_point $out_point]
+}
+
+# Clock branch of a flop: the nearest clock gate above its clock pin, or the
+# clock port for the ungated part of the tree
+proc clock_branch { inst } {
+  set net [[scan::clock_iterm $inst] getNet]
+  while { $net ne "NULL" && $net ne "" } {
+    lassign [scan::driver $net] type source
+    if { $type eq "port" } {
+      return [$source getName]
+    }
+    if { $type ne "pin" } {
+      break
+    }
+    set driver [$source getInst]
+    switch [scan::kind [$driver getMaster]] {
+      clock_gate {
+        return [scan::plain_name $driver]
+      }
+      buffer {
+        set net [[scan::input_iterm $driver] getNet]
+      }
+      default {
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# Group of units on one branch, placed at their flops' mean location
+proc make_group { units } {
+  set weight 0
+  set sum_x 0
+  set sum_y 0
+  foreach unit $units {
+    set count [llength [dict get $unit flops]]
+    incr weight $count
+    incr sum_x [expr { $count * [dict get $unit x] }]
+    incr sum_y [expr { $count * [dict get $unit y] }]
+  }
+  return [dict create units $units weight $weight x [expr { $sum_x / $weight }] y [expr { $sum_y / $weight }]]
+}
+
+# Bisection of whole groups by flop count. Only the group that straddles a
+# cut is divided, along the cut axis, so chain lengths stay balanced to a flop.
+proc split_groups { groups parts } {
+  if { $parts == 1 } {
+    return [list $groups]
+  }
+  lassign [bounding_box $groups] x_min y_min x_max y_max
+  set axis [expr { $x_max - $x_min >= $y_max - $y_min ? "x" : "y" }]
+  set sorted [sort_units $groups $axis]
+
+  set left_parts [expr { $parts / 2 }]
+  set total 0
+  foreach group $sorted {
+    incr total [dict get $group weight]
+  }
+  set target [expr { round(double($total) * $left_parts / $parts) }]
+  set left {}
+  set right {}
+  set cumulative 0
+  set cut_done 0
+  foreach group $sorted {
+    set weight [dict get $group weight]
+    if { $cut_done } {
+      lappend right $group
+    } elseif { $cumulative + $weight <= $target } {
+      lappend left $group
+      incr cumulative $weight
+      set cut_done [expr { $cumulative == $target }]
+    } else {
+      set head {}
+      set tail {}
+      foreach unit [sort_units [dict get $group units] $axis] {
+        set count [llength [dict get $unit flops]]
+        if { $tail eq {} && abs($cumulative + $count - $target) <= abs($cumulative - $target) } {
+          lappend head $unit
+          incr cumulative $count
+        } else {
+          lappend tail $unit
+        }
+      }
+      if { $head ne {} } {
+        lappend left [make_group $head]
+      }
+      if { $tail ne {} } {
+        lappend right [make_group $tail]
+      }
+      set cut_done 1
+    }
+  }
+  return [concat [split_groups $left $left_parts] [split_groups $right [expr { $parts - $left_parts }]]]
 }
 
 # Chain end rule
@@ -262,21 +370,73 @@ if { $errors ne {} } {
   exit 1
 }
 
-# Chain order
+# Chain order. Flops of one clock gate, or of one piece of the ungated
+# branch, follow each other, so that nearly every scan hop stays within one
+# branch of the clock tree. A hop between branches sees the difference of
+# their insertion delays as skew and needs hold buffers. Gate membership comes
+# from the netlist, so the stitch stays ahead of the place stage, which then
+# buffers and legalizes the new scan nets.
+set piece_limit 128
 set chain_units [dict create]
+set branch_changes [dict create]
 dict for {domain domain_units} $units {
+  set branches [dict create]
+  foreach unit $domain_units {
+    dict lappend branches [clock_branch [lindex [dict get $unit flops] 0]] $unit
+  }
+
+  # The ungated branch spans the die, so it is cut into pieces the size of a
+  # gate's group that the walk visits like groups.
+  set groups {}
+  dict for {branch members} $branches {
+    if { $branch eq $domain } {
+      set pieces [expr { int(ceil([unit_weight $members] / double($piece_limit))) }]
+      foreach piece [split_units $members $pieces] {
+        lappend groups [make_group $piece]
+      }
+    } else {
+      lappend groups [make_group $members]
+    }
+  }
+
   set chains [scan::domain_chains $domain]
-  set groups [split_units $domain_units [llength $chains]]
-  foreach chain $chains group $groups {
+  foreach chain $chains part [split_groups $groups [llength $chains]] {
     set in_point [port_location $block [scan::scan_in_name $chain]]
     set out_point [port_location $block [scan::scan_out_name $chain]]
-    set ordered [fix_chain_end [snake_units $group $in_point $out_point] $domain]
+    set walk [walk_groups $part $in_point $out_point]
+
+    set ordered {}
+    set entry $in_point
+    foreach group $walk next [lrange $walk 1 end] {
+      set exit [expr { $next eq {} ? $out_point : [list [dict get $next x] [dict get $next y]] }]
+      set run [snake_units [dict get $group units] $entry $exit]
+      lappend ordered {*}$run
+      set entry [list [dict get [lindex $run end] x] [dict get [lindex $run end] y]]
+    }
+    set ordered [fix_chain_end $ordered $domain]
     if { $ordered eq "" } {
       puts "Error: chain $chain has no flop that may end it"
       exit 1
     }
     dict set chain_units $chain $ordered
+
+    set changes 0
+    set previous ""
+    foreach unit $ordered {
+      foreach inst [dict get $unit flops] {
+        set branch [clock_branch $inst]
+        if { $previous ne "" && $branch ne $previous } {
+          incr changes
+        }
+        set previous $branch
+      }
+    }
+    dict set branch_changes $chain [list [llength $walk] $changes]
   }
+}
+dict for {chain entry} [lsort -integer -stride 2 -index 0 $branch_changes] {
+  lassign $entry group_count changes
+  puts "Scan stitch: chain $chain walks $group_count groups with $changes clock branch changes"
 }
 
 # Connections. Scan ports get a port buffer here only if the flow has
