@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the timing and area
 budgets. Every finding below was fixed in the plan, and no requirement was
 eased. A second set of cases (21 to 26) was worked through the plan and the
-specification later. The last column names the test or run that covers each
+specification later, and cases 27 to 33 come from reading the first full
+layout (route-04) as a block owner would. The last column names the test or run that covers each
 finding. Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -166,3 +167,57 @@ finding. Bench runs are named by their ``+test=`` plusarg.
      - A four-state handshake in which each side reports its cleared pointer,
        and neither side uses the other's pointer before seeing that report.
      - bench run ``resets``, with reset widths and phases varied
+   * - 27
+     - ``link_gbps`` counted the far end's own SKIP overhead as a bubble of
+       ours, so a correct design scored 127.96 and no design could reach 128.
+     - moderate
+     - The figure counts only cycles that the datapath loses of its own (the
+       specification's Throughput section). The clean design reads 128.000.
+     - bench run ``workload``, faults ``rx_bubble`` and ``tx_bubble``
+   * - 28
+     - Consecutive chain flops on different clock gates made the clock tree
+       stage add 11,358 hold buffers, and left hold at +4.8 ps at FF on a scan
+       input.
+     - moderate
+     - Chains are stitched in clock-tree order, each gate's flops together.
+     - runs route-05 and signoff-04, floorplan and scan check, scan shift
+       simulation
+   * - 29
+     - Synthesis merged the four lanes' equal ``lane_ctrl`` flops, so lane 3's
+       flop drove ``lane_tx0_ctrl`` to ``lane_tx2_ctrl`` across the west edge.
+       It was the worst setup path, and the PHY saw lane-to-lane skew from one
+       flop's wiring.
+     - moderate
+     - A keep on ``lane_tx``'s registers, and the output registers are placed
+       by their own pins.
+     - ``scripts/check_lane_outputs.tcl``, lane output spread in the clock
+       report of route-05
+   * - 30
+     - When ECO repair changed anything, the ECO stage routed every signal net
+       again (53 minutes), because routing the touched nets alone stopped with
+       DRT-1231.
+     - minor
+     - See run record eco-02.
+     - run eco-02
+   * - 31
+     - The abstract's obstructions covered 1,620 of the 1,623 signal pins,
+       leaving 12 to 84 nm of each pin free, so a chip router could hardly
+       reach them.
+     - moderate
+     - The obstructions are cut back around every pin.
+     - trial route of the abstract in run views-01
+   * - 32
+     - The constraints source the sign-off tool's helper for port budgets
+       counted from the mean clock arrival, which the integrator does not have.
+     - moderate
+     - ``make views`` writes a standalone SDC for each mode with every budget as
+       a number.
+     - SDC check in run views-01
+   * - 33
+     - The Gray pointer and clock reports covered only the worst bus and domain
+       at one corner, and none of the project's own checks had been seen to
+       fail.
+     - minor
+     - Reports per bus and per domain at SS and FF in both modes, and a planted
+       fault for each own check.
+     - ``[[fault]]`` entries of the sign-off configuration

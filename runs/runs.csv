@@ -29,3 +29,4 @@ route-04,2026-12-22,9aabad9,global_route,15.0,0.0,9.4,0,n/a,13268.2,92448
 route-04,2026-12-22,9aabad9,detailed_route,n/a,n/a,n/a,0,0,13268.2,92448
 route-04,2026-12-22,9aabad9,eco,n/a,n/a,n/a,0,0,13268.6,92452
 route-04,2026-12-22,dad70c1,final,59.5,0.0,4.8,0,0,13268.6,92452
+signoff-03,2026-12-22,a9b6c66,whole sign-off on route-04,59.5,0.0,4.8,n/a,0,13269,92452
