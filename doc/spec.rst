@@ -116,7 +116,10 @@ and the merge then leaves them alone. In the netlist, each of the 132
 register of ``g_lane_tx[n]`` that reaches no port of another lane.
 ``scripts/check_lane_outputs.tcl`` checks this on a netlist or a database, and
 for a placed database it also lists where each lane's registers sit against its
-pins.
+pins. Their inputs come from logic that all lanes share, which pulled a few of
+them 30 um inwards, so global placement moves every output register next to
+its own pin and detailed placement legalizes it there (all within 7 um of the
+pin's edge on a trial placement).
 
 Trace
 ^^^^^
