@@ -159,10 +159,29 @@ views: finish
 	  env CORNER=FF INPUT_ODB=$(FINAL)/6_final.odb INPUT_SPEF=$(FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/7_views_ff.log flow/scripts/views.tcl
 
+# Project reports on the final database, tables in build/reports. Gray and
+# clock reports load one corner a session.
+REPORTS      := build/reports
+FINAL_INPUTS := INPUT_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef
+
 layout-reports: finish
-	env INPUT_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/report_gray.tcl
-	env INPUT_ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/report_clocks.tcl
-	env DATABASES="$(FLOORPLAN_ODB) $(PLACED_ODB) $(FINAL)/6_final.odb" $(OPENROAD) scripts/report_vt.tcl
+	@mkdir -p $(REPORTS)
+	env DATABASES="$(FLOORPLAN_ODB) $(PLACED_ODB) $(FINAL)/6_final.odb" REPORT=$(REPORTS)/vt.txt \
+	  $(OPENROAD) -log $(LOGS)/report_vt.log scripts/report_vt.tcl
+	env $(FINAL_INPUTS) CORNER=SS REPORT=$(REPORTS)/gray_ss.txt \
+	  $(OPENROAD) -log $(LOGS)/report_gray_ss.log scripts/report_gray.tcl
+	env $(FINAL_INPUTS) CORNER=FF REPORT=$(REPORTS)/gray_ff.txt \
+	  $(OPENROAD) -log $(LOGS)/report_gray_ff.log scripts/report_gray.tcl
+	env $(FINAL_INPUTS) MODE=func CORNER=SS REPORT=$(REPORTS)/clocks_func_ss.txt \
+	  $(OPENROAD) -log $(LOGS)/report_clocks_func_ss.log scripts/report_clocks.tcl
+	env $(FINAL_INPUTS) MODE=func CORNER=FF REPORT=$(REPORTS)/clocks_func_ff.txt \
+	  $(OPENROAD) -log $(LOGS)/report_clocks_func_ff.log scripts/report_clocks.tcl
+	env $(FINAL_INPUTS) MODE=shift CORNER=SS REPORT=$(REPORTS)/clocks_shift_ss.txt \
+	  $(OPENROAD) -log $(LOGS)/report_clocks_shift_ss.log scripts/report_clocks.tcl
+	env $(FINAL_INPUTS) MODE=shift CORNER=FF REPORT=$(REPORTS)/clocks_shift_ff.txt \
+	  $(OPENROAD) -log $(LOGS)/report_clocks_shift_ff.log scripts/report_clocks.tcl
+	env INPUT_ODB=$(FINAL)/6_final.odb $(OPENROAD) -log $(LOGS)/check_lane_outputs.log \
+	  scripts/check_lane_outputs.tcl > $(REPORTS)/lane_outputs.txt
 
 # Project checks that sign-off does not make
 model-check:
