@@ -37,7 +37,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan global-place place cts global-route route eco finish gds layout-reports \
-	floorplan-picture views ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan model-check xcheck scan-shift signoff drop-report
+	floorplan-picture views views-check ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan \
+	model-check xcheck scan-shift signoff drop-report
 
 synth:
 	@mkdir -p $(LOGS)
@@ -145,11 +146,17 @@ floorplan-picture: finish
 	  env INPUT_ODB=$(FINAL)/6_final.odb OUTPUT_PNG=$(FLOORPLAN_PNG) \
 	  $(OPENROAD) -python flow/scripts/picture_floorplan.py
 
-# Hand-off views for chip integration, one OpenROAD session per corner
+# Hand-off views for chip integration: copies of the final GDS, netlist and
+# SPEF, the abstract, one Liberty model per corner (one OpenROAD session each)
+# and a standalone SDC per mode
 VIEWS := $(BUILD)/views
+MEAN_ARRIVAL := /opt/signoff/sdc.tcl
 
-views: finish
+views: gds
 	@mkdir -p $(VIEWS)
+	$(STAMP) views-files --inputs $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.spef \
+	  --outputs $(VIEWS)/ravine_tmx.gds $(VIEWS)/ravine_tmx.v $(VIEWS)/ravine_tmx.spef -- \
+	  bash -c "$(foreach kind,gds v spef,cp $(FINAL)/6_final.$(kind) $(VIEWS)/ravine_tmx.$(kind) &&) true"
 	$(STAMP) views-ss --inputs $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/scripts/views.tcl $(SDC) \
 	  --outputs $(VIEWS)/ravine_tmx_SS.lib $(VIEWS)/ravine_tmx.lef -- \
 	  env CORNER=SS INPUT_ODB=$(FINAL)/6_final.odb INPUT_SPEF=$(FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) \
@@ -158,6 +165,19 @@ views: finish
 	  --outputs $(VIEWS)/ravine_tmx_FF.lib -- \
 	  env CORNER=FF INPUT_ODB=$(FINAL)/6_final.odb INPUT_SPEF=$(FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/7_views_ff.log flow/scripts/views.tcl
+	$(STAMP) views-sdc-func --inputs $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/scripts/write_views_sdc.tcl \
+	  $(COMMON) $(MEAN_ARRIVAL) --outputs $(VIEWS)/ravine_tmx_func.sdc -- \
+	  env MODE=func INPUT_ODB=$(FINAL)/6_final.odb INPUT_SPEF=$(FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) \
+	  $(OPENROAD) -log $(LOGS)/7_views_sdc_func.log flow/scripts/write_views_sdc.tcl
+	$(STAMP) views-sdc-shift --inputs $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/scripts/write_views_sdc.tcl \
+	  $(COMMON) $(MEAN_ARRIVAL) --outputs $(VIEWS)/ravine_tmx_shift.sdc -- \
+	  env MODE=shift INPUT_ODB=$(FINAL)/6_final.odb INPUT_SPEF=$(FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) \
+	  $(OPENROAD) -log $(LOGS)/7_views_sdc_shift.log flow/scripts/write_views_sdc.tcl
+
+# The abstract routed from a small top, and the standalone SDCs in plain OpenSTA
+views-check: views
+	tests/views/trial_route.sh --views $(VIEWS) --work build/views_check/trial
+	tests/views/check_sdc.sh --views $(VIEWS) --work build/views_check/sdc
 
 # Project reports on the final database, tables in build/reports. Gray and
 # clock reports load one corner a session.
@@ -212,7 +232,7 @@ ci: model-check xcheck ci-function ci-flow ci-floorplan ci-early
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: gds views layout-reports scan-shift xcheck model-check
+signoff: gds views views-check layout-reports floorplan-picture scan-shift xcheck model-check
 	signoff run signoff/ravine_tmx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx
 
 # Drop inside and outside the reserved M7 band, from the sign-off run's IR results
