@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# Hold at FF on the extracted parasitics. Global-route repair works on
+# estimated wires, and in route-05 it left the ring macros' data inputs, with
+# their 50 ps hold time, at -4.9 ps.
+repair_timing -hold -hold_margin 8 -verbose
+
 set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
