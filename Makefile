@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 DESKEW_DEPTH=$(DESKEW_DEPTH) \
 	VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan global-place place cts global-route route eco finish gds layout-reports \
+.PHONY: synth floorplan global-place place cts global-route route eco eco-vt finish gds layout-reports \
 	floorplan-picture views views-check ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan \
 	model-check xcheck scan-shift signoff drop-report
 
@@ -124,11 +124,23 @@ eco: route
 	  env INPUT_ODB=$(ROUTE_ODB) INPUT_SPEF=$(ROUTE_SPEF) OUTPUT_ODB=$(ECO_ODB) STAGE=eco \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
 
-finish: eco
+# Hold ECO without new routing: SLVT twins of the macro clock buffers
+ECO_SPEF := $(BUILD)/5_3_eco.spef
+VT_ODB   := $(BUILD)/5_4_eco_vt.odb
+
+eco-vt: eco
+	$(STAMP) eco-spef --inputs $(ECO_ODB) flow/scripts/extract.tcl $(COMMON) --outputs $(ECO_SPEF) -- \
+	  env INPUT_ODB=$(ECO_ODB) OUTPUT_SPEF=$(ECO_SPEF) STAGE=extract \
+	  $(OPENROAD) -log $(LOGS)/5_3_extract.log flow/scripts/extract.tcl
+	$(STAMP) eco-vt --inputs $(ECO_ODB) $(ECO_SPEF) flow/scripts/eco_vt.tcl $(COMMON) --outputs $(VT_ODB) -- \
+	  env INPUT_ODB=$(ECO_ODB) INPUT_SPEF=$(ECO_SPEF) OUTPUT_ODB=$(VT_ODB) STAGE=eco_vt \
+	  $(OPENROAD) -log $(LOGS)/5_4_eco_vt.log flow/scripts/eco_vt.tcl
+
+finish: eco-vt
 	@mkdir -p $(FINAL)
-	$(STAMP) finish --inputs $(ECO_ODB) flow/scripts/finish.tcl $(COMMON) \
+	$(STAMP) finish --inputs $(VT_ODB) flow/scripts/finish.tcl $(COMMON) \
 	  --outputs $(FINAL)/6_final.odb $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef -- \
-	  env INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$(FINAL)/6_final.odb OUTPUT_DEF=$(FINAL)/6_final.def \
+	  env INPUT_ODB=$(VT_ODB) OUTPUT_ODB=$(FINAL)/6_final.odb OUTPUT_DEF=$(FINAL)/6_final.def \
 	  OUTPUT_VERILOG=$(FINAL)/6_final.v OUTPUT_SPEF=$(FINAL)/6_final.spef STAGE=final \
 	  $(OPENROAD) -log $(LOGS)/6_finish.log flow/scripts/finish.tcl
 
