@@ -7,7 +7,11 @@ the fabric buses leave on the east edge, APB comes in from the north and the
 scan ports sit on the south edge. The block runs at 1.0 GHz in ASAP7 and holds
 ten fakeram macros. Figures measured on the layout come from run route-04, the
 last whole run, on its final database (``build/flow/results/6_final.odb``), and
-the rest are taken from the flow scripts and the constraints.
+the rest are taken from the flow scripts and the constraints. The rebuild
+route-05, with per-lane output registers and the scan stitch in clock-tree
+order, keeps the outline, pin groups, grid and chains. Its clock figures
+differ (``core_clk`` 248.9 to 349.5 ps at SS, skew 100.6 ps, which the
+specification does not allow), and they are recorded in its run record.
 
 .. image:: layout.png
    :width: 600
@@ -448,9 +452,11 @@ database and its SPEF, with each stage before it rerun only when its inputs
 changed. ``make gds`` rebuilds the GDS, ``make finish`` the netlist and SPEF,
 and ``make floorplan-picture`` the picture above.
 
-The worst slack through the block's ports with the hand-off views in the
-chip's timing is \_\_\_ ps at SS and \_\_\_ ps of hold at FF, against the flat
-block's +59.5 ps and +4.8 ps (signoff-02).
+The hand-off views have not been tried in a chip's timing. Loaded in plain
+OpenSTA on the final netlist and SPEF of route-04, the standalone SDCs give the
+flow's own worst setup at SS (+59.46 ps in ``func``) and hold at FF (+4.76 ps)
+exactly, and the Liberty check arcs agree with the flow within 0.7 ps (run
+views-01).
 
 Open items
 ----------
@@ -462,9 +468,13 @@ Open items
   for.
 - **Abstract:** the stock obstructions of route-04 reached into 1,620 of the
   1,623 signal pins and left only the outer 12 to 84 nm free. The cut-back
-  obstructions replace them. No chip-level router has been tried on either.
-- **Hold margin:** hold slack is +4.8 ps at FF (signoff-02), on a scan input. A
-  chip that times the block flat should keep that in mind.
+  obstructions replace them, and a trial top routed a net to every pin with no
+  violation (views-01). No chip's own router has been tried on it.
+- **Clock skew:** route-05 has 100.6 ps of ``core_clk`` skew at SS, over the
+  specification's 80 ps, so the block is not signed off.
+- **Hold margin:** hold slack is +4.8 ps at FF in route-04 (signoff-02), on a
+  scan input, and +2.1 ps in route-05 on a ring macro's data input. A chip that
+  times the block flat should keep that in mind.
 - **Macro views:** the fakeram macros have typical views only and no layout, so
   the timing through them, the power, the drop and the GDS near them are
   estimates or black boxes.

@@ -40,6 +40,17 @@ eleven minutes, still in its first pass, and its memory watch stopped it when
 the machine ran short. A third start beside route-05's detailed route was
 stopped the same way after seven minutes.
 
+The premise of the attempt did not hold either. ``detailed_route`` in this
+OpenROAD already computes pin access for every instance unless it is given
+``-no_pin_access``, and route-04's ECO log shows ``#scanned instances =
+98474``, so a separate ``pin_access`` pass only moves that work earlier. The
+router's source suggests that DRT-1231 fires when a routing tile meets a pin
+through an old wire that ends on it and finds none of that pin's access points
+inside the tile, which only a net that keeps its old wires can hit. That was
+read, not tested. Five runs in all (four and eight threads) reached at most the
+start of the second pass before memory ran short or the run was stopped, so
+whether a partial route ends clean is not settled.
+
 The stage therefore keeps the full re-route. Routing only the touched nets
 would need the old access points kept for the untouched pins, which the router
 does not offer as far as we found. In route-05 the full re-route after 6 slew
@@ -49,3 +60,10 @@ Not tried: destroying the wires of the nets that DRT-1231 names and routing
 again, as the tool's notes suggest for a few dozen hold buffers. It costs a
 detailed-route start per round and was not needed once the full re-route
 worked.
+
+Reading ``eco.tcl`` for this attempt also showed that it never sets
+``::clock_tree_built``, so its repair times the block with ideal clocks. In
+route-04 that did no harm (15 pins over the slew limit with propagated clocks,
+all clean afterwards), but it also means that the hold repair added to the ECO
+stage for route-05 worked without the clock tree's arrivals, which is why the
+finished database was still 0.03 ps short of hold at a ring macro.
