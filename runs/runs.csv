@@ -30,3 +30,8 @@ route-04,2026-12-22,9aabad9,detailed_route,n/a,n/a,n/a,0,0,13268.2,92448
 route-04,2026-12-22,9aabad9,eco,n/a,n/a,n/a,0,0,13268.6,92452
 route-04,2026-12-22,dad70c1,final,59.5,0.0,4.8,0,0,13268.6,92452
 signoff-03,2026-12-22,a9b6c66,whole sign-off on route-04,59.5,0.0,4.8,n/a,0,13269,92452
+route-05,2026-12-22,e21a78c,place,98.7,0.0,-13.5,n/a,n/a,11703.1,77202
+route-05,2026-12-22,e21a78c,cts,6.5,0.0,9.3,n/a,n/a,12434.4,81291
+route-05,2026-12-22,e21a78c,global_route,6.0,0.0,-4.9,0,n/a,12546.9,82329
+route-05,2026-12-22,e21a78c,final,50.4,0.0,2.1,0,0,12550.2,82349
+signoff-04,2026-12-23,e21a78c,whole sign-off on route-05,50.35,0.0,2.10,n/a,0,12550,82349
