@@ -37,3 +37,25 @@ clock report does, and it fails on ``core_clk`` (100.6 ps at SS, 89.2 ps at FF,
 against 80 ps, route-05-reports), so ``make signoff`` stops there with exit 2
 and the block is not counted as signed off. The miss is listed in
 ``signoff/pending`` as a project row.
+
+Release run
+-----------
+
+``signoff run signoff/ravine_tmx.toml -j 4 --release`` ran on the same
+database beside the whole run, from 23:57 to 01:08 (71 minutes, on a shared
+machine). It plants the faults marked for a release as well. Every check but
+one passed:
+
+::
+
+   ERROR faults       8 of 9 items passed, 1098 s
+           error clock_leaf_detour: the command fails without the fault: report_clocks: FAIL in func at SS, core_clk: skew 100.6 ps over 80.0 ps
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL ravine_tmx (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The clock report's fault needs a clean copy on which the report passes, and on
+route-05 it fails already, because of the same ``core_clk`` skew miss. The
+other planted faults were caught: Gray bit detour (spread 208.5 ps over
+120 ps), SLVT swap (30.0% over 28.0%), flipped ring macro, scan enable tied
+low, lane port swap, the missing ``apb_prdata`` reset and both throughput
+bubbles.
