@@ -1,5 +1,9 @@
 # Clock insertion delay and skew per domain, and the lanes' clock-to-output time, at one corner and mode
-#   CORNER=SS|FF MODE=func|shift [INPUT_ODB=DB] [SPEF=FILE] [REPORT=FILE] openroad -exit scripts/report_clocks.tcl
+#   CORNER=SS|FF MODE=func|shift [INPUT_ODB=DB] [SPEF=FILE|placement|global_route] [REPORT=FILE] openroad -exit scripts/report_clocks.tcl
+# SPEF=placement estimates the wires from placement (clock wires on M5, as the
+# clock tree stage does), and SPEF=global_route from the global route that
+# the database holds, to judge a tree before detailed routing. Sign-off
+# figures come only from a SPEF file.
 set max_insertion 350.0
 if {[info exists ::env(MAX_INSERTION_PS)]} {
   set max_insertion $::env(MAX_INSERTION_PS)
@@ -28,7 +32,8 @@ set spef_file [file rootname $odb_file].spef
 if {[info exists ::env(SPEF)]} {
   set spef_file $::env(SPEF)
 }
-foreach file_name [list $odb_file $spef_file] {
+set estimate [expr {$spef_file in {placement global_route}}]
+foreach file_name [expr {$estimate ? [list $odb_file] : [list $odb_file $spef_file]}] {
   if {![file readable $file_name]} {
     puts "report_clocks: FAIL, cannot read $file_name"
     exit 1
@@ -67,7 +72,20 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 source $platform_dir/setRC.tcl
-read_spef -corner $corner $spef_file
+if {$spef_file eq "placement"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set spef_file "placement estimate (clock wires on M5)"
+} elseif {$spef_file eq "global_route"} {
+  if {![grt::have_routes]} {
+    puts "report_clocks: FAIL, $odb_file holds no global route"
+    exit 1
+  }
+  estimate_parasitics -global_routing
+  set spef_file "global route estimate"
+} else {
+  read_spef -corner $corner $spef_file
+}
 
 # Report lines go to the log and, with REPORT, to a file of their own
 set report_channel ""

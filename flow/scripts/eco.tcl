@@ -1,4 +1,8 @@
 # Ravine-TMX ECO on the routed database: electrical repair with extracted parasitics
+# The tree is built: the constraints then propagate the clocks and count the
+# port budgets from the measured arrivals, so that slew and hold repair see
+# the real clock arrivals.
+set ::clock_tree_built 1
 source flow/scripts/load_design.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -29,7 +33,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# Resistance-aware, as the first global route (route.tcl), so that rerouted
+# clock nets keep low-resistance layers
+global_route -start_incremental -resistance_aware
 
 # Only new and resized cells may move
 foreach inst [$block getInsts] {
@@ -79,7 +85,7 @@ foreach inst [$block getInsts] {
 set changed [llength $changed]
 if {$changed == 0} {
   # Nothing to route again
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   puts "ECO: no cell new, resized, moved or connected anew, the routing stands"
   global_connect
   check_placement
@@ -106,7 +112,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed cells new, resized, moved or connected anew; wires of $destroyed signal nets taken out"
 
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 detailed_route -output_drc build/flow/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO: $violations detailed route violations"

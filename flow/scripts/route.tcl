@@ -43,10 +43,20 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4-M7 0.20
 
+  # Resistance-aware layer assignment. Without it, the overflow iterations
+  # of route-05 and of this tree's first route moved the clock net
+  # clknet_5_23_0_core_clk_regs off its layer range through the channel
+  # between the ring banks: 32 um of M3 and a detour of about 60 um, which
+  # made its two leaf buffers 58 ps late and the core_clk skew 107 ps by the
+  # global route's own estimate (100.6 ps routed in route-05). With it, the
+  # same tree gave 257.1 to 298.5 ps and a skew of 41.5 ps at SS, and the
+  # total wire length fell by 0.4% (run route-06, global route trials).
+  # The option needs slacks, so the wires are first estimated from placement.
   set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
   pin_access
   utl::teeStringBegin
-  global_route -congestion_iterations 100 -allow_congestion -verbose \
+  global_route -congestion_iterations 100 -allow_congestion -verbose -resistance_aware \
     -congestion_report_file $report_dir/5_1_congestion.rpt
   set overflow [routed_overflow [utl::teeStringEnd]]
   puts "Global route: total overflow $overflow"
@@ -57,7 +67,9 @@ if {$step eq "global"} {
   # Repair with the global route's parasitics. Moved and new cells are
   # routed again incrementally.
   if {$overflow == 0} {
-    global_route -start_incremental
+    # Each global_route call sets the option anew, so the incremental
+    # route is resistance-aware too.
+    global_route -start_incremental -resistance_aware
     # Sign-off's extraction gave slews up to 23 ps over the 320 ps limit on
     # pins that the global-route estimate had just inside it (route-02). With
     # a 15% margin (route-03) the routed database still had 11 nets within
@@ -68,7 +80,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin 10 -verbose
     detailed_placement
     utl::teeStringBegin
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+    global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/5_1_congestion_repair.rpt
     set repair_log [utl::teeStringEnd]
     if {[regexp -line {^Total} $repair_log]} {
       set overflow [routed_overflow $repair_log]
