@@ -221,3 +221,14 @@ finding. Bench runs are named by their ``+test=`` plusarg.
      - Reports per bus and per domain at SS and FF in both modes, and a planted
        fault for each own check.
      - ``[[fault]]`` entries of the sign-off configuration
+   * - 34
+     - In route-05 the ``core_clk`` skew was 100.6 ps at SS against the
+       specification's 80 ps. The global router's overflow iterations moved one
+       tree net, ``clknet_5_23_0_core_clk_regs``, off its layer range onto M3
+       and round the channel between the ring banks, so two leaf buffers were
+       58 ps late. The clock tree itself gave 47.9 ps by the placement
+       estimate.
+     - serious
+     - Resistance-aware global routing in the global route and ECO stages;
+       the ECO stage also repairs with propagated clocks.
+     - global route trials and the clock report of run route-06
