@@ -5,17 +5,16 @@ Ravine-TMX is a flat hard block that the chip places sixteen times, once per
 link. The PHY abuts its west edge with four lanes and their recovered clocks,
 the fabric buses leave on the east edge, APB comes in from the north and the
 scan ports sit on the south edge. The block runs at 1.0 GHz in ASAP7 and holds
-ten fakeram macros. Figures measured on the layout come from run route-04, the
-last whole run, on its final database (``build/flow/results/6_final.odb``), and
-the rest are taken from the flow scripts and the constraints. The rebuild
-route-05, with per-lane output registers and the scan stitch in clock-tree
-order, keeps the outline, pin groups, grid and chains. Its clock figures
-differ (``core_clk`` 248.9 to 349.5 ps at SS, skew 100.6 ps, which the
-specification does not allow), and they are recorded in its run record.
+ten fakeram macros. Figures measured on the layout come from run route-06, the
+last whole run, on its final database (``build/flow/results/6_final.odb``) and
+its views, and the rest are taken from the flow scripts and the constraints.
+The outline, the power grid and the pin groups are the same in every run since
+route-04; the positions of single pins inside a group are the pin placer's and
+moved between runs.
 
 .. image:: layout.png
    :width: 600
-   :alt: placed cells of route-04 by unit, with macros, the M7 band and the pins
+   :alt: placed cells of route-06 by unit, with macros, the M7 band and the pins
 
 Outline
 -------
@@ -40,7 +39,7 @@ east edges and on M5 on the north and south edges. Pins stand at least 0.096 um
 apart (two tracks). The block has 1,623 signal ports, and the abstract lists
 1,625 pins with ``VDD`` and ``VSS``.
 
-.. list-table:: Pin edges, route-04
+.. list-table:: Pin edges, route-06
    :header-rows: 1
 
    * - Edge
@@ -56,7 +55,7 @@ apart (two tracks). The block has 1,623 signal ports, and the abstract lists
      - M4
      - ``fab_tx_*`` (521 pins), ``fab_rx_*`` (584), ``probe_*`` (129), from the
        south
-     - y 3.47 to 101.87, 103.02 to 158.99 and 215.63 to 227.92 um
+     - y 2.51 to 101.87, 103.02 to 158.99 and 215.63 to 227.92 um
    * - North
      - M5
      - ``apb_*``, ``pclk``, ``rst_apb_n``, ``trig_in``
@@ -74,7 +73,7 @@ interleaved and no bit order is kept. The PHY has to take the order from the
 abstract. Lane 3's group includes mid-height, so ``core_clk`` and
 ``rst_core_n`` sit among its pins.
 
-.. list-table:: Lane pins on the west edge, route-04 (y in um)
+.. list-table:: Lane pins on the west edge, route-06 (pin centres, y in um)
    :header-rows: 1
 
    * - Lane
@@ -96,8 +95,8 @@ abstract. Lane 3's group includes mid-height, so ``core_clk`` and
    * - 3
      - 94 to 123
      - 104.32
-     - 94.09 to 96.01 (21 transmit pins), three pins at 109.9 to 113.5, and
-       118.76 to 122.99 around ``core_clk``
+     - 94.09 to 95.53 (16 transmit pins), one transmit pin at 109.55, and
+       118.19 to 122.99 around ``core_clk``
 
 The ports, their widths and their functions are in the Ravine-TMX interface,
 section Ports. The design does not read ``apb_paddr[1:0]`` or ``apb_penable``.
@@ -111,24 +110,24 @@ middle third of the core, 52.56 um wide, which is about 820 M7 tracks at the
 0.064 um pitch. The block's database carries an M7 routing obstruction there,
 so neither its signals nor its power grid use M7 inside the band. The abstract
 is written with that obstruction taken out, and it has no M7 obstruction in
-the band (route-04 views), so the chip's router sees the band open.
+the band (route-06 views), so the chip's router sees the band open.
 
 The chip's wires in the band pass between the block's M6 straps below and its
 M8 straps and M9 supply pins above. The M6 straps are widened so that they
 carry the supply across the band without M7. The highest static drop of the
-block, 1.913% on VDD (signoff-02), lies under the band, against 1.031% outside
-it.
+block, 2.152% on VDD (signoff-05, ``make drop-report``), lies under the band,
+against 1.066% outside it.
 
 Power grid
 ----------
 
 The supply pins are the block's M9 straps. The chip must connect its grid to
 all fifteen of them, because the static drop analysis of sign-off took every
-M9 pin shape as an ideal supply. The block drew 78.3 mW in the sustained workload
-of signoff-02, and the drop analysis assumes 4 mW for each 256x64 macro and
+M9 pin shape as an ideal supply. The block drew 78.07 mW in the sustained workload
+of signoff-05, and the drop analysis assumes 4 mW for each 256x64 macro and
 7 mW for each 256x128 macro.
 
-.. list-table:: Upper straps, route-04 (um from the die origin)
+.. list-table:: Upper straps, route-06 (um from the die origin)
    :header-rows: 1
 
    * - Layer
@@ -176,7 +175,7 @@ clocks the transmit lanes, and each ``rx_clkn`` clocks only lane n's receive
 side. The LEF gives the clock pins ``USE SIGNAL``, and the Liberty marks them as
 clocks.
 
-.. list-table:: Clock pins, route-04
+.. list-table:: Clock pins, route-06
    :header-rows: 1
 
    * - Clock
@@ -188,7 +187,7 @@ clocks.
      - 1000 ps
      - west, M4
      - y 120.960 to 120.984 um
-     - 13,671 flops and 10 macros
+     - 13,674 flops and 10 macros
    * - ``rx_clk0`` to ``rx_clk3``
      - 999.8 ps
      - west, M4
@@ -197,61 +196,64 @@ clocks.
    * - ``pclk``
      - 10000 ps
      - north, M5
-     - x 116.256 to 116.280 um
+     - x 117.408 to 117.432 um
      - 86 flops
 
-For top-level balancing we measured the insertion delay from each clock pin to
-the block's flops on the route-04 final database with its SPEF, in OpenSTA with
-one corner loaded at a time and without the input driver of the block's SDC.
-The mean is the average of the early and late arrivals over all flops, with the
-5% derate in. The Liberty minimum and maximum are the ``min_clock_tree_path``
-and ``max_clock_tree_path`` of the views, which are the earliest and latest flop
-without the derate. The macros' clock pins arrive within 17.2 ps of the
-register mean at SS (route-04).
+For top-level balancing, the Liberty views give each clock pin a
+``min_clock_tree_path`` and a ``max_clock_tree_path``: the earliest and the
+latest clock arrival at the block's sinks, written from the route-06 final
+database with its SPEF, one corner in each OpenROAD session and without the
+input driver of the block's SDC. The table quotes their first value (the
+fastest input transition). Their spread matches the 5% early and late derate
+on top of the sinks' own spread. The project's clock report
+(``scripts/report_clocks.tcl``) gives the nominal arrivals with the derates
+cancelled and with the SDC's ``BUFx4_ASAP7_75t_L`` in front of the pin, and
+it counts the macros' clock pins as sinks.
 
-.. list-table:: Insertion delay from the clock pin, route-04 (ps, rising edge)
+.. list-table:: Insertion delay from the clock pin, route-06 (ps, rising edge)
    :header-rows: 1
 
    * - Clock
-     - SS mean
      - SS Liberty min, max
-     - FF mean
+     - SS clock report min, max
      - FF Liberty min, max
+     - FF clock report min, max
    * - ``core_clk``
-     - 240.2
-     - 216.8, 279.9
-     - 159.0
-     - 140.4, 194.4
+     - 203.6, 266.1
+     - 241.8, 291.0
+     - 129.1, 178.5
+     - 144.4, 185.8
    * - ``rx_clk0``
-     - 80.8
-     - 74.4, 87.3
-     - 52.6
-     - 47.7, 58.0
+     - 75.8, 85.9
+     - 98.3, 101.6
+     - 48.9, 56.2
+     - 59.0, 62.6
    * - ``rx_clk1``
-     - 76.6
-     - 71.9, 81.5
-     - 49.4
-     - 45.9, 53.3
+     - 71.9, 80.9
+     - 89.1, 92.1
+     - 45.5, 51.9
+     - 53.7, 56.6
    * - ``rx_clk2``
-     - 77.5
-     - 72.6, 82.3
-     - 49.9
-     - 46.0, 53.5
+     - 71.0, 82.6
+     - 88.0, 93.7
+     - 44.6, 54.2
+     - 52.6, 58.9
    * - ``rx_clk3``
-     - 78.1
-     - 72.9, 83.2
-     - 50.4
-     - 46.2, 54.4
+     - 72.6, 83.9
+     - 91.0, 96.2
+     - 45.8, 54.5
+     - 54.5, 59.7
    * - ``pclk``
-     - 49.4
-     - 46.1, 52.5
-     - 31.6
-     - 29.3, 33.8
+     - 47.0, 52.8
+     - 60.3, 61.5
+     - 30.2, 34.1
+     - 36.7, 38.1
 
-With the SDC's ``BUFx4_ASAP7_75t_L`` in front of the pin, the project's clock
-report gives a ``core_clk`` mean of 267.7 ps at SS and a skew of 47.3 ps
-(route-04), so the driver adds about 27 ps. The chip's own driver takes its
-place.
+The clock report gives a ``core_clk`` skew of 49.1 ps at SS and 41.5 ps at FF
+(route-06). Its latest ``core_clk`` sink lies 24.9 ps after the Liberty maximum,
+which is about what the SDC's driver adds. The chip's own driver takes its
+place. The ten macros' clock pins arrive between 241.8 ps (the transmit slot
+table, the earliest sink) and 282.7 ps at SS in the clock report.
 
 Port budgets
 ------------
@@ -339,7 +341,7 @@ passes a second one into ``core_clk`` for the APB bridge's core half. The SDC
 bounds each reset port to its first synchronizer flop by 700 ps and gives it no
 other budget.
 
-.. list-table:: Reset ports, route-04
+.. list-table:: Reset ports, route-06
    :header-rows: 1
 
    * - Port
@@ -347,15 +349,15 @@ other budget.
      - Domain
      - Clears
    * - ``rst_core_n``
-     - west, M4, y 122.016 um
+     - west, M4, y 125.856 um
      - ``core_clk``
      - the core logic and registers, tables and ring excepted
    * - ``rst_rx0_n`` to ``rst_rx3_n``
-     - west, M4, in the lane's group (y 27.456, 58.464, 88.704, 121.728 um)
+     - west, M4, in the lane's group (y 27.456, 58.464, 85.824, 122.496 um)
      - ``rx_clkn``
      - lane n's receive side
    * - ``rst_apb_n``
-     - north, M5, x 114.336 um
+     - north, M5, x 112.416 um
      - ``pclk``, and ``core_clk`` for the bridge
      - both halves of the APB bridge
 
@@ -377,17 +379,21 @@ The block has full scan with thirteen chains. In ``shift`` the tester holds
 ``scan_en`` at 1 and runs all six clocks at 10 ns. Each chain starts at
 ``scan_in[c]`` and ends at ``scan_out[c]``, both on the south edge. A chain
 with odd inversion shows its input inverted at ``scan_out``. The lengths and
-polarities were measured by shifting every chain of the route-04 final netlist
+polarities were measured by shifting every chain of the route-06 final netlist
 in simulation.
 
-.. list-table:: Scan chains, route-04
+.. list-table:: Scan chains, route-06
    :header-rows: 1
 
    * - Chains
      - Clock
      - Length (flops)
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6
+   * - 0, 4 and 5
+     - ``core_clk``
+     - 1,710 each
+     - true
+   * - 1, 2, 3 and 6
      - ``core_clk``
      - 1,709 each
      - inverted
@@ -404,7 +410,8 @@ in simulation.
      - 86
      - true
 
-The chains hold 15,057 scan flops in all. No chain ends on a synchronizer's
+The chains hold 15,060 scan flops in all, three more than before the
+transmit lanes kept their own control flops. No chain ends on a synchronizer's
 first flop. The clock gates take ``scan_en`` as their test enable.
 
 Hand-off views
@@ -428,7 +435,7 @@ Hand-off views
      - ``views/ravine_tmx_SS.lib``, ``views/ravine_tmx_FF.lib``
      - timing models of ``func`` with propagated clocks, at SS (0.63 V, 100 C)
        and FF (0.77 V, 0 C), without input drivers, with 2,461 arcs each
-       (route-04) and the clock tree paths above
+       (route-06) and the clock tree paths above
    * - Netlist
      - ``results/6_final.v``
      - the flat netlist with scan, without taps and fill
@@ -453,28 +460,29 @@ changed. ``make gds`` rebuilds the GDS, ``make finish`` the netlist and SPEF,
 and ``make floorplan-picture`` the picture above.
 
 The hand-off views have not been tried in a chip's timing. Loaded in plain
-OpenSTA on the final netlist and SPEF of route-04, the standalone SDCs give the
-flow's own worst setup at SS (+59.46 ps in ``func``) and hold at FF (+4.76 ps)
-exactly, and the Liberty check arcs agree with the flow within 0.7 ps (run
-views-01).
+OpenSTA on the final netlist and SPEF of route-06, the standalone SDCs give the
+flow's own worst setup at SS (+53.61 ps in ``func``, +383.30 ps in ``shift``)
+and hold at FF (+7.28 ps) exactly (``make views-check`` in run route-06). With
+the standalone ``func`` SDC, setup at FF reads 20.34 ps lower than the flow's,
+because its ``-max`` budgets carry the SS arrivals. The Liberty check arcs
+agreed with the flow within 0.7 ps on route-04 (run views-01); that
+comparison has not been repeated on route-06.
 
 Open items
 ----------
 
 - **Lane pin order:** the order inside each lane group is the pin placer's, and
-  lane 3's pins split into two clusters around ``core_clk``. The lane budgets
+  lane 3's pins lie in three clusters (16, 1 and 50 pins) around ``core_clk``. The lane budgets
   assume that the PHY abuts the block, so the PHY's pins must follow this
   order, or the chip must route a short reorder that the budgets do not allow
   for.
 - **Abstract:** the stock obstructions of route-04 reached into 1,620 of the
   1,623 signal pins and left only the outer 12 to 84 nm free. The cut-back
   obstructions replace them, and a trial top routed a net to every pin with no
-  violation (views-01). No chip's own router has been tried on it.
-- **Clock skew:** route-05 has 100.6 ps of ``core_clk`` skew at SS, over the
-  specification's 80 ps, so the block is not signed off.
-- **Hold margin:** hold slack is +4.8 ps at FF in route-04 (signoff-02), on a
-  scan input, and +2.1 ps in route-05 on a ring macro's data input. A chip that
-  times the block flat should keep that in mind.
+  violation (views-01, and again on route-06). No chip's own router has been
+  tried on it.
+- **Hold margin:** hold slack is +7.29 ps at FF in route-06 (signoff-05), on a
+  scan input. A chip that times the block flat may read a few ps less.
 - **Macro views:** the fakeram macros have typical views only and no layout, so
   the timing through them, the power, the drop and the GDS near them are
   estimates or black boxes.
