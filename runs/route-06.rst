@@ -2,11 +2,25 @@ route-06: resistance-aware global routing for the core_clk skew, and the ECO wit
 =====================================================================================================
 
 route-06 is the whole flow from an empty build folder, with twelve threads,
-in a checkout of this repository laid anew. Synthesis, floorplan,
-placement and the clock tree ran at 1ee54ef (``make cts THREADS=12``); their
-inputs are the same at the commit of the later stages, so their stamps stood
-and ``make`` did not run them again. They gave the same figures as route-05
-line for line (1,463 hold buffers at the clock tree stage, 81,291 cells).
+in a checkout of this repository laid anew. It was built by four make calls
+in the same build folder:
+
+- ``make cts THREADS=12`` at 1ee54ef: synthesis to the clock tree (13.6
+  minutes). These stages gave the same figures as route-05 line for line
+  (1,463 hold buffers at the clock tree stage, 81,291 cells).
+- ``make global-route THREADS=12`` at 1ee54ef: the global route stage with
+  route-05's script (10.4 minutes), which showed the skew of route-05 again
+  and is the baseline of the trials below. Its database was replaced by the
+  next call.
+- ``make global-route THREADS=12`` at b396c4b, after the trials: the global
+  route stage with the new script (14.1 minutes).
+- ``make -j3 signoff THREADS=12 SIGNOFF_FLAGS=--record`` at fea9b4b, whose
+  commit changed no input of any stage (the run record, the trial script, the
+  review table and the empty pending list): the stamps showed synthesis to
+  global route unchanged by content and did not run them again, and it built
+  detailed routing and every stage after it, the views and their checks, the
+  project's reports and simulations, and the whole sign-off run (signoff-05),
+  in 178.4 minutes.
 
 It carries two changes against route-05, each from a finding of route-05:
 
@@ -71,14 +85,12 @@ global route and the incremental route after repair, and into
 Make chain
 ----------
 
-After the trials the commit fea9b4b ran ``make -j3 signoff THREADS=12
-SIGNOFF_FLAGS=--record`` in the same build folder: it rebuilt the global
-route stage (its script changed) and everything after it, then the views,
-their checks, the project's reports, the scan shift and four-state
-simulations, and the whole sign-off run (signoff-05). Beside the sign-off run,
-``signoff run signoff/ravine_tmx.toml --release -j 6`` ran on the same
-database (signoff-05, release). Nothing was edited in the checkout between
-the start of that make and its end other than the run records.
+The four make calls are listed at the top. Beside the sign-off run of the
+last one, ``signoff run signoff/ravine_tmx.toml --release -j 6`` ran on the
+same database (signoff-05, release). Nothing was edited in the checkout
+between the start of the last make and its end other than the run records.
+The flow that route-06 keeps took about 206 minutes of make time (without
+the superseded global route).
 
 Stages
 ------
@@ -205,6 +217,82 @@ Worst hold at FF (+7.3 ps): ``u_probe_compress.last_sample[60]`` to
 ``u_probe_compress.word_data[75]/SI``, a scan path whose capture clock
 arrives 31.5 ps after the launch clock (159.8 and 191.3 ps, before
 reconvergence pessimism).
+
+Before and after
+----------------
+
+Flow figures from each run's stage reports, sign-off figures from signoff-02
+(route-04), signoff-04 (route-05) and signoff-05 (route-06), clock, Gray and
+lane figures from the project's reports on each final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - route-04
+     - route-05
+     - route-06
+   * - Hold buffers at the clock tree, global route, ECO
+     - 11,358, 986, 0
+     - 1,463, 573, 14
+     - 1,463, 197, 24
+   * - Cells at placement, final
+     - 77,315, 92,452
+     - 77,202, 82,349
+     - 77,202, 81,967
+   * - Standard cell area, final (flow)
+     - 13,268.6 um2
+     - 12,550.2 um2
+     - 12,517.4 um2
+   * - Setup WNS at SS, sign-off, both modes
+     - +59.5 ps
+     - +50.35 ps
+     - +53.61 ps
+   * - Hold WNS at FF, sign-off, both modes
+     - +4.8 ps
+     - +2.10 ps (after the hold ECO stage)
+     - +7.29 ps (the hold ECO stage swapped nothing)
+   * - Power, static drop VDD / VSS
+     - 78.3 mW, 1.913% / 1.796%
+     - 78.18 mW, 2.140% / 1.720%
+     - 78.07 mW, 2.152% / 1.729%
+   * - ``core_clk`` insertion and skew at SS
+     - 253.3 to 300.6 ps, 47.3 ps
+     - 248.9 to 349.5 ps, 100.6 ps (fails)
+     - 241.8 to 291.0 ps, 49.1 ps
+   * - ``core_clk`` insertion and skew at FF
+     - not measured
+     - 152.3 to 241.4 ps, 89.2 ps (fails)
+     - 144.4 to 185.8 ps, 41.5 ps
+   * - Worst ``rx_clkn`` insertion and skew at SS
+     - 99.3 ps, 6.4 ps
+     - 100.7 ps, 5.6 ps
+     - 101.6 ps, 5.7 ps
+   * - Gray bit delay and spread, worst, SS
+     - 405.9 ps, 19.8 ps
+     - 420.4 ps, 23.9 ps
+     - 413.5 ps, 22.8 ps
+   * - Gray bit delay and spread, worst, FF
+     - 245.5 ps, 10.5 ps
+     - 253.0 ps, 11.8 ps
+     - 245.7 ps, 11.0 ps
+   * - Lane clock-to-output spread at SS, min and max
+     - 3.3 ps, 11.7 ps (merged control flop)
+     - 5.3 ps, 36.8 ps
+     - 4.4 ps, 40.9 ps
+   * - Utilization, floorplan, placed, final
+     - 49.6%, 54.2%, 58.4%
+     - 49.6%, 54.2%, 56.5%
+     - 49.6%, 54.2%, 56.4%
+   * - SLVT share, final
+     - 3.4%
+     - 4.0%
+     - 4.0%
+
+Sign-off slack of route-06 in every mode and corner (signoff-05): setup in
+``func`` +92.7 ps between registers and +53.6 ps at the lane outputs at SS,
++312.6 ps at TT, +337.3 ps at FF; in ``shift`` +383.3, +478.3 and +519.5 ps;
+hold +27.0 ps at SS, +13.7 ps at TT and +7.3 ps at FF in both modes.
 
 Run time by stage
 -----------------

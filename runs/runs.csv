@@ -37,3 +37,4 @@ route-05,2026-12-22,e21a78c,final,50.4,0.0,2.1,0,0,12550.2,82349
 signoff-04,2026-12-23,e21a78c,whole sign-off on route-05,50.35,0.0,2.10,n/a,0,12550,82349
 route-06,2026-12-23,fea9b4b,global_route,17.6,0.0,10.0,0,n/a,12515.5,81941
 route-06,2026-12-23,fea9b4b,final,53.6,0.0,7.3,0,0,12517.4,81967
+signoff-05,2026-12-23,fea9b4b,whole sign-off and release run on route-06,53.61,0.0,7.29,n/a,0,12517,81967

@@ -5,8 +5,9 @@ signoff-05: whole sign-off on route-06, and the release run
 (run route-06) ended with exit 0: the project's reports, the views check, the
 scan shift and four-state simulations passed, and it ran ``signoff run
 signoff/ravine_tmx.toml -j 12 --record`` on route-06's final database with
-``signoff/pending`` empty. The make took 178 minutes from the global route
-stage on (03:52 to 06:50), after 14 minutes for synthesis to the clock tree;
+``signoff/pending`` empty. The make took 178 minutes from the detailed route
+on (03:52 to 06:50), after 14 minutes for synthesis to the clock tree and 14
+for the global route (runs/route-06.rst);
 the sign-off run in it took about 44 minutes (06:06 to 06:50), beside the
 release run below. Every
 check passed:
@@ -57,3 +58,35 @@ Against signoff-04 on route-05: setup +50.35 to +53.61 ps, hold +2.10 to
 The project's own clock report, which sign-off does not make, passes in both
 modes and corners: ``core_clk`` 241.8 to 291.0 ps with 49.1 ps of skew at SS
 and 144.4 to 185.8 ps with 41.5 ps at FF (run route-06).
+
+Release run
+-----------
+
+``signoff run signoff/ravine_tmx.toml --release -j 6 --out
+build/signoff/release`` ran on the same database beside the whole run, from
+06:07:19 to 07:08:43 (61 minutes 25 seconds). It plants the faults marked for
+a release as well, and compares the figures with ``runs/signoff.csv``:
+
+::
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 1180 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ravine_tmx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every planted fault was caught, each by the check it was planted for:
+
+::
+
+   slvt_swap           report_vt: FAIL, SLVT share
+   flipped_ring_macro  not N or MY
+   prdata_reset        XCHECK FAIL: apb_prdata is unknown
+   lane_port_swap      FAIL lane_tx1_ctrl is driven by
+   gray_bit_detour     report_gray: FAIL at SS, g_lane[1].u_lane_rx.wr_gray: spread
+   clock_leaf_detour   report_clocks: FAIL in func at SS, core_clk: skew
+   scan_enable_tied    SCAN FAIL: chain mismatch
+   rx_bubble           LINK FAIL: link_gbps
+   tx_bubble           LINK FAIL: link_gbps
+
+The clock report's fault, which failed on route-05 because its clean copy
+already failed the skew limit, now fails only with the planted detour.
