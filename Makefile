@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts global-route route eco eco-vt finish gds layout-reports \
 	floorplan-picture views views-check ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan \
-	model-check xcheck scan-shift signoff drop-report
+	model-check xcheck scan-shift signoff drop-report ci-eco-function
 
 synth:
 	@mkdir -p $(LOGS)
@@ -238,18 +238,27 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/ci_early
 
+# Release 1.1's patched sources: lock, design and bench
+ci-eco-function: eco-source
+	signoff run signoff/ravine_tmx_soft_trigger.toml -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff/ci_eco_function
+
 # The README's test command
-ci: model-check xcheck ci-function ci-flow ci-floorplan ci-early
+ci: model-check xcheck ci-function ci-eco-function ci-flow ci-floorplan ci-early
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 first, then the release 1.1 ECO on its database
 signoff: gds views views-check layout-reports floorplan-picture scan-shift xcheck model-check
 	signoff run signoff/ravine_tmx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx
+	$(MAKE) --no-print-directory eco-signoff
 
 # Drop inside and outside the reserved M7 band, from the sign-off run's IR results
 drop-report:
 	python3 scripts/report_drop.py --ir-dir build/signoff/ravine_tmx/ir --def $(FINAL)/6_final.def
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/eco
+
+include eco/soft_trigger.mk

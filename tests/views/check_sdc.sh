@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Standalone SDC check: tests/views/check_sdc.sh [--views DIR] [--work DIR]
+# Standalone SDC check: tests/views/check_sdc.sh [--views DIR] [--work DIR] [--metrics FILE]
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -14,6 +14,7 @@ while [[ $# -gt 0 ]]; do
   case $1 in
     --views) views=$2; shift 2 ;;
     --work)  work_dir=$2; shift 2 ;;
+    --metrics) metrics=$2; shift 2 ;;
     *) echo "SDC FAIL: unknown argument $1"; exit 2 ;;
   esac
 done
