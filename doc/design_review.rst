@@ -6,7 +6,10 @@ ordinary operation, limits, errors and mode changes, and the timing and area
 budgets. Every finding below was fixed in the plan, and no requirement was
 eased. A second set of cases (21 to 26) was worked through the plan and the
 specification later, and cases 27 to 33 come from reading the first full
-layout (route-04) as a block owner would. The last column names the test or run that covers each
+layout (route-04) as a block owner would. Cases 17 to 19 come from the review
+of the release 1.1 plan, the software trigger made as an ECO, in which the
+ordinary function held in every case traced and the faults were in the ECO
+mechanics. The last column names the test or run that covers each
 finding. Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -121,6 +124,37 @@ finding. Bench runs are named by their ``+test=`` plusarg.
      - minor
      - A minimum reset width of three periods of the domain's clock.
      - per-domain reset runs at that width
+   * - 17
+     - The release 1.1 plan routed only the nets that the ECO changed, with a
+       goal of at most 100 nets routed again. Every 1.0 attempt at that stopped
+       on DRT-1231 or searched the whole die, and the only route that finished
+       took out every signal wire, so the goal would fail and the timing of the
+       whole block would move.
+     - serious
+     - One more partial attempt in bounded rounds, each taking out the wires
+       of the nets that DRT-1231 names, then the full re-route if it does not
+       end clean. Slew and hold are repaired over the whole block with
+       propagated clocks, the Gray pointer and clock reports run again, and
+       ``nets_rerouted`` is recorded without a bound.
+     - run eco-03 and the ECO's sign-off run signoff-06
+   * - 18
+     - Freezing M1 would fail a correct ECO, because every new cell pin is
+       reached by a via on M1.
+     - moderate
+     - Only M8 and M9 are frozen. The placement keep holds every 1.0 cell, and
+       the grid check covers the rails.
+     - ``frozen`` check of signoff-06
+   * - 19
+     - ``trig_a`` has a synchronous reset built as a gate in front of D. An OR
+       after that gate lets a ``CTRL`` write decoded in the cycle that core
+       reset asserts set the register, where the RTL keeps it at 0. No output
+       shows it, so only equivalence would fail, late.
+     - serious
+     - The soft term enters ahead of the reset gate. ``eco/soft_trigger.tcl``
+       checks the register's new next state over its four sources by the
+       cells' Liberty functions, and stops otherwise.
+     - the edit's own cone check, and ``equiv`` of signoff-06 against the
+       resynthesized patched RTL
    * - 21
      - After a core reset alone, our transmitter restarted at slot 0 with no
        ALIGN, while the far end still counted from where it stopped, so design

@@ -353,6 +353,14 @@ taken at each edge with ``probe_valid`` high while probe capture is enabled and
 the core is out of reset. ``trig_in`` is sampled at every edge and is a trigger
 request in each cycle in which it is high.
 
+A ``CTRL`` write with bit 5 (``soft_trigger``) set makes a soft trigger. It is a
+trigger request taken under the same rules as ``trig_in``, and it gives the same
+trigger record, ``TRIG_PTR`` and window. It counts as a request sampled at the
+edge at which the write takes effect, which is the edge at which the other
+``CTRL`` bits of the write take their new values. Those bits act as in any
+``CTRL`` write. A sample enabled by the same write is taken from the next edge
+on.
+
 Trace format
 ------------
 
@@ -509,9 +517,9 @@ after they are sampled is ignored.
      - 31:8 ``24'h52_54_58``, 7:0 ``DESKEW_DEPTH``
    * - 0x0004
      - ``CTRL``
-     - RW
+     - RW, WO
      - 0 ``rx_enable``, 1 ``tx_enable``, 2 ``capture``, 3 ``forward``, 4
-       ``probe_enable``
+       ``probe_enable``, 5 ``soft_trigger`` (WO, reads 0, release 1.1)
    * - 0x0008
      - ``STATUS``
      - RO, W1C
@@ -605,8 +613,17 @@ Requests that meet
      - Ignored.
    * - Trigger while the ring is idle or stopped
      - Ignored.
+   * - Soft trigger and ``trig_in`` at the same edge
+     - One trigger.
+   * - Soft trigger in the write that sets ``CTRL.capture`` from 0 to 1
+     - Ignored, because the ring is not running at that edge. Capture is
+       started by one write and triggered by a later one.
+   * - Soft trigger while a trigger is pending or in its window
+     - Ignored.
    * - APB access while the core is in reset
      - Error response, read data 0.
+   * - ``CTRL`` write while the core is in reset
+     - Error response. A soft trigger in it is not taken.
    * - Core reset during an APB access
      - The access ends with an error response. A late completion is ignored.
    * - APB access in the first ``pclk`` cycle after ``rst_apb_n`` is released

@@ -588,3 +588,27 @@ gather data registers (the bench saw a stale byte at the first reset edge), the
 seven-cycle wait in the elastic buffer handshake (a randomized reset bench with
 a metastability model cleared a pointer still in use), and a key record at each
 capture start (the bench found an overflow record from before the start).
+
+Releases
+--------
+
+Release 1.0 is the block as described above, built by ``make`` from the frozen
+RTL. Release 1.1 is release 1.0 with one ECO, the software trigger. ``CTRL``
+bit 5 (``soft_trigger``, write-only) fires one trigger under every rule of
+``trig_in``. In the RTL the ``CTRL`` write decode is ORed with ``trig_in`` in
+the non-reset branch of the register that samples ``trig_in`` in
+``probe_compress``, so the soft trigger reaches the trigger-window arbiter as a
+``trig_in`` sampled at that edge would, and the register's synchronous reset
+still wins. No register, clock or crossing is added.
+
+The 1.0 sources and flow scripts stay as they are, and ``make`` still rebuilds
+the 1.0 database exactly. The change is carried as a patch (``eco/soft_trigger.patch``)
+that ``make`` applies to a copy of the RTL, testbench and model under
+``build/eco``. The copy is synthesized with the 1.0 settings as the reference
+for equivalence, and ``eco/soft_trigger.tcl`` edits the 1.0 final database.
+The edit adds two gates in free sites next to their nets: a NOR of the
+``CTRL`` write decode (low while ``CTRL`` is written) and the inverse of write
+data bit 5, and an OR of that with the buffered ``trig_in`` ahead of the
+register's reset gate. Pins, abstract, outline, placement of every 1.0 cell,
+the clock trees and the M8 and M9 mesh are unchanged, and the ECO's own
+sign-off configuration checks that against the 1.0 database.

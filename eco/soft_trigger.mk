@@ -137,7 +137,7 @@ eco-xcheck: eco-source
 	tests/xcheck/run.sh --rtl $(ECO_SRC)/rtl --work $(ECO)/sim/xcheck
 
 eco-model-check: eco-source
-	python3 $(ECO_SRC)/model/gen_cases.py --check
+	python3 $(ECO_SRC)/model/gen_cases.py --check --cases tests/cases
 
 eco-signoff: eco-gds eco-views eco-views-check eco-reports eco-scan-shift eco-xcheck eco-model-check
 	signoff run signoff/ravine_tmx_soft_trigger.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx_soft_trigger
