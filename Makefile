@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts global-route route eco eco-vt finish gds layout-reports \
 	floorplan-picture views views-check ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan \
-	model-check xcheck scan-shift signoff drop-report ci-eco-function
+	model-check xcheck scan-shift signoff drop-report ci-eco-function liberty-arcs
 
 synth:
 	@mkdir -p $(LOGS)
@@ -191,6 +191,17 @@ views-check: views
 	tests/views/trial_route.sh --views $(VIEWS) --work build/views_check/trial
 	tests/views/check_sdc.sh --views $(VIEWS) --work build/views_check/sdc
 
+# Check, hold and clock-to-output arcs of the Liberty models against the
+# flow's own timing of the final database, one corner a session. A failure is
+# tolerated only while it stands in signoff/pending under own:liberty_arcs.
+LIBERTY_ARCS = env VIEWS=$(1) INPUT_ODB=$(2).odb INPUT_SPEF=$(2).spef REPORT=$(3) \
+	  $(OPENROAD) -log $(basename $(3)).log tests/views/check_liberty_arcs.tcl \
+	  || grep -q '^own:liberty_arcs ' signoff/pending
+
+liberty-arcs: views
+	@mkdir -p build/reports
+	$(call LIBERTY_ARCS,$(VIEWS),$(FINAL)/6_final,build/reports/liberty_arcs.txt)
+
 # Project reports on the final database, tables in build/reports. Gray and
 # clock reports load one corner a session.
 REPORTS      := build/reports
@@ -250,7 +261,7 @@ ci: model-check xcheck ci-function ci-eco-function ci-flow ci-floorplan ci-early
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 first, then the release 1.1 ECO on its database
-signoff: gds views views-check layout-reports floorplan-picture scan-shift xcheck model-check
+signoff: gds views views-check liberty-arcs layout-reports floorplan-picture scan-shift xcheck model-check
 	signoff run signoff/ravine_tmx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx
 	$(MAKE) --no-print-directory eco-signoff
 

@@ -111,9 +111,8 @@ eco-views-check: eco-views
 	tests/views/trial_route.sh --views $(ECO_VIEWS) --work $(ECO)/views_check/trial
 	tests/views/check_sdc.sh --views $(ECO_VIEWS) --work $(ECO)/views_check/sdc \
 	  --metrics $(ECO)/finish/build/flow/reports/final_metrics.json
-	env VIEWS=$(ECO_VIEWS) INPUT_ODB=$(ECO_FINAL)/6_final.odb INPUT_SPEF=$(ECO_FINAL)/6_final.spef \
-	  REPORT=$(ECO_REPORTS)/liberty_arcs.txt $(OPENROAD) -log $(ECO_LOGS)/check_liberty_arcs.log \
-	  tests/views/check_liberty_arcs.tcl
+	@mkdir -p $(ECO_REPORTS)
+	$(call LIBERTY_ARCS,$(ECO_VIEWS),$(ECO_FINAL)/6_final,$(ECO_REPORTS)/liberty_arcs.txt)
 
 # Project reports on the ECO database
 ECO_INPUTS := INPUT_ODB=$(ECO_FINAL)/6_final.odb SPEF=$(ECO_FINAL)/6_final.spef
