@@ -38,12 +38,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Same margins as the 1.0 ECO stage
+# Slew and capacitance keep the 1.0 ECO stage's margins. Hold is repaired
+# without a margin, because the routed database's own extraction read hold
+# within 0.01 ps of sign-off's in release 1.0 (+7.28 against +7.29 ps), and the
+# 1.0 ECO stage's 8 ps margin would buffer paths that already pass and route
+# the block a second time.
 repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 
 set moving {}
 foreach inst [$block getInsts] {
