@@ -464,9 +464,17 @@ OpenSTA on the final netlist and SPEF of route-06, the standalone SDCs give the
 flow's own worst setup at SS (+53.61 ps in ``func``, +383.30 ps in ``shift``)
 and hold at FF (+7.28 ps) exactly (``make views-check`` in run route-06). With
 the standalone ``func`` SDC, setup at FF reads 20.34 ps lower than the flow's,
-because its ``-max`` budgets carry the SS arrivals. The Liberty check arcs
-agreed with the flow within 0.7 ps on route-04 (run views-01); that
-comparison has not been repeated on route-06.
+because its ``-max`` budgets carry the SS arrivals.
+
+``make liberty-arcs`` compares 72 arcs of the Liberty models on eleven ports
+with the flow's own timing, one corner a session (``tests/views/check_liberty_arcs.tcl``).
+On the release 1.0 database, rebuilt as route-06 in run eco-03, every setup
+arc agrees exactly and every hold arc reads 0.09 to 1.00 ps low, but the
+clock-to-output arcs read up to 5.96 ps low (``fab_tx_ready`` at SS, and
+2.90 ps on ``lane_tx0_ctrl``). ``write_timing_model`` leaves out the block's
+own wire on the output port's net (1.88 fF on ``fab_tx_ready``), so the models
+are optimistic by that wire's delay. The check fails on these arcs and the
+miss is listed as an open item below.
 
 Open items
 ----------
@@ -481,6 +489,10 @@ Open items
   obstructions replace them, and a trial top routed a net to every pin with no
   violation (views-01, and again on route-06). No chip's own router has been
   tried on it.
+- **Liberty clock-to-output:** the models' clock-to-output arcs read up to
+  5.96 ps lower than the block's own timing, and hold check arcs up to 1.00 ps
+  lower. Until the views script adds the port nets' own wire, the chip should
+  time the block flat from the netlist and SPEF, or add 6 ps to these arcs.
 - **Hold margin:** hold slack is +7.29 ps at FF in route-06 (signoff-05), on a
   scan input. A chip that times the block flat may read a few ps less.
 - **Macro views:** the fakeram macros have typical views only and no layout, so

@@ -38,12 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew and capacitance keep the 1.0 ECO stage's margins. Hold is repaired
-# without a margin, because the routed database's own extraction read hold
-# within 0.01 ps of sign-off's in release 1.0 (+7.28 against +7.29 ps), and the
-# 1.0 ECO stage's 8 ps margin would buffer paths that already pass and route
-# the block a second time.
-repair_design -slew_margin 10 -cap_margin 10
+# No margins. In release 1.0 the routed database's own extraction gave
+# exactly sign-off's worst slew (285.8 ps) and hold (+7.28 against +7.29 ps),
+# so a margin only buffers nets that pass. With the 1.0 ECO stage's 10% slew
+# margin, the first repair of run eco-03 buffered one net at 293.3 ps, 26.7 ps
+# inside the limit, and resized 88 cells, which would have routed the block a
+# second time.
+repair_design -slew_margin 0 -cap_margin 0
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }

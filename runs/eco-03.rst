@@ -102,3 +102,97 @@ violations fell slowly (402, 358, 357, 277 part way through the third
 iteration), and the 60 minute bound ended the attempt. The partial route
 therefore did not end clean, and every signal net was routed again, as in the
 1.0 ECO stage.
+
+Full re-route
+-------------
+
+``eco/route_changed.tcl`` with ``ROUTE_ALL=1`` takes out every signal wire
+(82,628 nets) as the 1.0 ECO stage does, runs the incremental global route
+again and routes the block from its guides:
+
+::
+
+   ECO route: every signal net, 82628 wires taken out
+   [INFO DRT-0199]   Number of violations = 33392.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 4800.
+   [INFO DRT-0199]   Number of violations = 3589.
+   [INFO DRT-0199]   Number of violations = 91.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:19:39, elapsed time = 00:58:18, memory = 32190.16 (MB), peak = 36341.54 (MB)
+   ECO route: 0 violations, 0 antenna violations, no open nets
+
+It took 3,732 s, so the routing stage took 7,335 s in all with the two
+partial rounds.
+
+Repair
+------
+
+``eco/repair.tcl`` read the routed database with its own extraction and the
+propagated clocks. Its first run kept the 1.0 ECO stage's margins (10% on
+slew and capacitance, 8 ps on hold, here changed to 0 ps on hold beforehand)
+and found one net over 90% of the slew limit:
+
+::
+
+   ECO repair: before, setup WNS 54.02 ps at SS, hold WNS 7.28 ps at FF
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0033] No hold violations found.
+   ECO repair: 89 cells new, resized, moved or connected anew, 181 nets to route
+
+The net's worst pin, ``_104160_/B``, had 293.3 ps against the 320 ps limit
+(26.7 ps of slack) on the flow's extraction. On the 1.0 final database the
+same extraction gives a worst slew of 285.8 ps on
+``u_rx_trace.down_data[89]$_DFF_P_/D``, the figure and pin that sign-off
+reported for route-06, and its hold of +7.28 ps matches sign-off's +7.29 ps.
+The margin therefore buffered a net that passes, and it would have cost a
+second partial attempt of up to an hour and a second full route of about an
+hour. The repair was stopped in its routing round, and ``eco/repair.tcl`` now
+repairs slew, capacitance and hold without margins. Run again, it changed
+nothing:
+
+::
+
+   ECO repair: before, setup WNS 54.02 ps at SS, hold WNS 7.28 ps at FF
+   ECO repair: 0 cells new, resized, moved or connected anew, 0 nets to route
+   ECO repair: nothing changed, the routing stands
+
+Note that the stage takes out every net on a changed cell, where only the
+nets whose pins changed need routing again. With a cell that is only connected
+anew, this routes more nets than needed. It did not matter here, since the
+second repair changed nothing.
+
+The finish stage refilled the block and wrote the database, netlist and SPEF:
+
+::
+
+   final: SS setup WNS 54.0 ps, TNS 0.0 ps; FF hold WNS 7.3 ps; 81969 cells, 12517.6 um2, utilization 55.9%
+   Finish: all checks passed
+
+Run time by stage
+-----------------
+
+Seconds at twelve threads (synthesis of the patched copy at four), from
+``build/eco/soft_trigger/stamps/times.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis of the patched copy
+     - 98
+   * - edit
+     - 97
+   * - routing: partial rounds 1 and 2, full re-route
+     - 7,335 (1,881, 1,722 and 3,732)
+   * - extraction
+     - 44
+   * - repair (first run with margins, second without)
+     - 120, 151
+   * - routing after repair
+     - 0 (nothing changed)
+   * - finish, GDS
+     - 284, 19
