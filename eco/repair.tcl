@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 # exactly sign-off's worst slew (285.8 ps) and hold (+7.28 against +7.29 ps),
 # so a margin only buffers nets that pass. With the 1.0 ECO stage's 10% slew
 # margin, the first repair of run eco-03 buffered one net at 293.3 ps, 26.7 ps
-# inside the limit, and resized 88 cells, which would have routed the block a
-# second time.
+# inside the limit, and so changed 89 cells, which would have routed the block
+# a second time.
 repair_design -slew_margin 0 -cap_margin 0
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
