@@ -476,6 +476,27 @@ own wire on the output port's net (1.88 fF on ``fab_tx_ready``), so the models
 are optimistic by that wire's delay. The check fails on these arcs and the
 miss is listed as an open item below.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the software trigger ECO (run eco-03). For the
+chip it changes the following:
+
+- ``CTRL`` bit 5 (``soft_trigger``, write-only, reads 0) fires a trigger as a
+  ``trig_in`` sampled at the edge at which the ``CTRL`` write takes effect.
+  The Ravine-TMX interface gives its rules.
+- The pins, the outline, the placement of every 1.0 cell, the clock trees
+  and the M8 and M9 mesh are unchanged. The abstract keeps every pin shape,
+  and only its obstructions move where cells and wires changed. Sign-off's ``frozen`` check holds all of these against the 1.0
+  database. Two cells were added (``soft_trigger_decode`` and
+  ``soft_trigger_merge``).
+- Every signal net was routed again, so the netlist, GDS, SPEF and Liberty
+  models are new and must be taken from ``build/eco/soft_trigger`` (``results``
+  and ``views``). The clock insertion moved by at most 0.3 ps per domain, and
+  the ``core_clk`` skew is 49.3 ps at SS against 49.1 ps in 1.0.
+- The abstract LEF is rebuilt from the ECO database, and its trial route
+  reached all 1,623 signal pins with no violation (``make eco-views-check``).
+
 Open items
 ----------
 
