@@ -61,6 +61,36 @@ write data bit 5 itself instead of its inverse stopped with
 
 (on the placed database, with the global route left out, exit status 1).
 
+Testbench
+---------
+
+The ``trigger`` run of the patched bench checks the soft trigger alone (the
+window, ``TRIG_PTR``, ``RING_WPTR`` and the trigger record read back from the
+ring), together with ``trig_in`` at the same edge, in the write that sets
+``capture`` (ignored), while a trigger is pending and in its window
+(ignored), during a core reset (error response, no trigger) and the read-back
+of ``CTRL`` with bit 5 clear. All twelve runs pass on the patched copy. On a
+copy whose patch leaves out the soft term (``trig_a <= trig_in;``), the
+``trigger`` run fails:
+
+::
+
+   [trigger, edge 71231] soft trigger: ring state 1 after a soft trigger while running
+   [trigger, edge 71361] soft trigger: ring state 1 after a second soft trigger in the window
+   [trigger, edge 107421] soft trigger: the trigger window did not close, ring state 1 after 600 polls
+   [trigger, edge 107481] soft trigger ring: 0 local trigger records in the ring, expected exactly one
+   [trigger] 8 failures
+   BENCH FAIL
+
+The soft trigger's edge is measured from the APB side: three core edges after
+the bridge launches the write, which the RTL gives (two synchronizer stages,
+then the register write). Two of the checks (with ``trig_in`` at the same edge
+and one edge earlier) place ``trig_in`` from that measured figure, so on a copy
+without the soft term they do not run, and they would pass on ``trig_in``
+alone. Only the checks of the window catch a missing soft term. The soft
+trigger rings hold local words only, so the merge with downstream trace is not
+exercised together with a soft trigger.
+
 Routing attempt
 ---------------
 
@@ -196,3 +226,113 @@ Seconds at twelve threads (synthesis of the patched copy at four), from
      - 0 (nothing changed)
    * - finish, GDS
      - 284, 19
+   * - views (SS, FF, SDC func, SDC shift)
+     - 202, 143, 98, 109
+
+The edit and routing stages ran at b63baf6, the repair and every stage after
+it at 5e39644 (its repair script was in the working tree when the run started
+and was committed unchanged). Commit 91c9e6c changed only a comment of
+``eco/repair.tcl``, which reruns the repair stage once in this build folder.
+
+Before and after
+----------------
+
+Release 1.0 is the database rebuilt in this run (equal to route-06, with
+sign-off's record check matching all 19 figures), release 1.1 the ECO
+database. Slacks are sign-off's (signoff-06), the worst of register and port
+paths, in ps. Clock, Gray pointer and lane figures are the project's reports
+(``make layout-reports`` and ``make eco-reports``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells (final, without taps and fill)
+     - 81,967
+     - 81,969
+   * - Setup WNS, ``func`` at SS / FF
+     - +53.61 / +245.80
+     - +54.02 / +245.56
+   * - Setup WNS, ``shift`` at SS / FF
+     - +383.30 / +519.50
+     - +383.84 / +518.18
+   * - Hold WNS, ``func`` at SS / FF
+     - +27.01 / +7.29
+     - +27.15 / +7.28
+   * - Hold WNS, ``shift`` at SS / FF
+     - +27.01 / +7.29
+     - +27.15 / +7.28
+   * - Worst slew (limit 320 ps)
+     - 285.8 ps (SS)
+     - 293.3 ps (FF)
+   * - Worst capacitance (limit 23.04 fF)
+     - 16.09 fF
+     - 16.05 fF
+   * - Power, workload at TT
+     - 78.07 mW
+     - 78.06 mW
+   * - Static drop, VDD / VSS
+     - 2.152% / 1.729%
+     - 2.140% / 1.721%
+   * - ``core_clk`` insertion and skew, SS
+     - 241.8 to 291.0, 49.1
+     - 241.8 to 291.2, 49.3
+   * - ``core_clk`` insertion and skew, FF
+     - 144.4 to 185.8, 41.5
+     - 144.5 to 186.0, 41.5
+   * - ``rx_clk0`` to ``rx_clk3`` insertion and skew, SS
+     - 98.3 to 101.6, 3.4; 89.1 to 92.1, 3.0; 88.0 to 93.7, 5.7; 91.0 to 96.2, 5.2
+     - 98.2 to 101.6, 3.5; 89.0 to 92.2, 3.1; 87.9 to 93.7, 5.8; 90.9 to 96.2, 5.2
+   * - ``rx_clk0`` to ``rx_clk3`` insertion and skew, FF
+     - 59.0 to 62.6, 3.6; 53.7 to 56.6, 2.9; 52.6 to 58.9, 6.2; 54.5 to 59.7, 5.2
+     - 58.9 to 62.6, 3.7; 53.5 to 56.9, 3.3; 52.6 to 58.9, 6.3; 54.3 to 59.7, 5.4
+   * - ``pclk`` insertion and skew, SS / FF
+     - 60.3 to 61.5, 1.3 / 36.7 to 38.1, 1.4
+     - 60.3 to 61.5, 1.3 / 36.6 to 38.1, 1.4
+   * - Gray pointer worst delay and spread, SS (16 buses)
+     - 413.5, 22.8
+     - 413.6, 23.1
+   * - Gray pointer worst delay and spread, FF
+     - 245.7, 11.0
+     - 245.7, 11.2
+   * - Lane output spread, earliest / latest output, SS
+     - 4.4 / 40.9
+     - 3.7 / 39.9
+   * - Lane output spread, earliest / latest output, FF
+     - 3.6 / 22.9
+     - 4.0 / 23.1
+   * - SLVT share, utilization
+     - 4.0%, 56.4%
+     - 4.0%, 56.4%
+   * - ``cells_added``, ``nets_rerouted``
+     - \-
+     - 2, 37,441
+
+The clock figures are the same in both modes. Sign-off counts 37,441 nets
+whose routing differs from the 1.0 database, of 82,628 signal nets, since the
+full re-route took out every wire and the router put back many of them as
+before. The worst slew moved to ``_104160_/B``, the pin that the first repair
+run had buffered for margin, and stays 26.7 ps inside the limit.
+
+Views and reports
+-----------------
+
+``make eco-views-check`` passed: the trial top reached all 1,623 signal pins
+with 0 router violations, and the standalone SDCs reproduced the ECO's SS
+setup and FF hold. The scan shift simulation shifted all 13 chains of the ECO
+netlist at their expected lengths and polarities, and the four-state
+simulation of the patched RTL showed no unknown output. The Liberty arc check
+failed on 8 of 72 arcs: clock-to-output up to 6.04 ps low (``fab_tx_ready`` at
+SS), and two hold arcs 1.36 and 1.00 ps low (``trig_in`` and
+``apb_pwdata[0]`` at SS). The same check failed on 6 arcs of the 1.0 views
+(5.96 ps worst), so the cause lies in how ``flow/scripts/views.tcl`` writes
+the models, not in the ECO. It is listed in ``signoff/pending``.
+
+Not done in this run
+--------------------
+
+The release record of 1.1 (one ``make signoff`` from an empty build folder at
+the release commit, then the ``--release`` run of the ECO's configuration) was
+not made, and neither ``--release`` run was made on these databases.

@@ -38,3 +38,6 @@ signoff-04,2026-12-23,e21a78c,whole sign-off on route-05,50.35,0.0,2.10,n/a,0,12
 route-06,2026-12-23,fea9b4b,global_route,17.6,0.0,10.0,0,n/a,12515.5,81941
 route-06,2026-12-23,fea9b4b,final,53.6,0.0,7.3,0,0,12517.4,81967
 signoff-05,2026-12-23,fea9b4b,whole sign-off and release run on route-06,53.61,0.0,7.29,n/a,0,12517,81967
+eco-03,2026-12-23,b63baf6,eco_route,54.0,0.0,7.3,n/a,0,12517.6,81969
+eco-03,2026-12-23,5e39644,final,54.0,0.0,7.3,n/a,0,12517.6,81969
+signoff-06,2026-12-23,5e39644,whole sign-off runs of 1.0 (rebuilt) and 1.1 (ECO),54.02,0.0,7.28,n/a,0,12518,81969
