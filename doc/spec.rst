@@ -609,6 +609,9 @@ for equivalence, and ``eco/soft_trigger.tcl`` edits the 1.0 final database.
 The edit adds two gates in free sites next to their nets: a NOR of the
 ``CTRL`` write decode (low while ``CTRL`` is written) and the inverse of write
 data bit 5, and an OR of that with the buffered ``trig_in`` ahead of the
-register's reset gate. Pins, abstract, outline, placement of every 1.0 cell,
-the clock trees and the M8 and M9 mesh are unchanged, and the ECO's own
-sign-off configuration checks that against the 1.0 database.
+register's reset gate. Pins, outline, placement of every 1.0 cell, the clock
+trees and the M8 and M9 mesh are unchanged, and the ECO's own sign-off
+configuration checks that against the 1.0 database. Routing only the changed
+nets did not end clean within its bounds, so every signal net was routed
+again. Sign-off counts 37,441 nets whose wiring differs from 1.0, and the
+timing moved by less than 1.5 ps at every corner (run eco-03).
