@@ -335,4 +335,4 @@ Not done in this run
 
 The release record of 1.1 (one ``make signoff`` from an empty build folder at
 the release commit, then the ``--release`` run of the ECO's configuration) was
-not made, and neither ``--release`` run was made on these databases.
+not made. The ``--release`` runs on these databases are in signoff-06.

@@ -42,5 +42,13 @@ Release 1.1 items of note:
   RTL), which was caught. The five faults on the ECO database are planted only
   by ``--release``, which was not run.
 
-Not run: ``signoff run ... --release`` for either configuration on these
-databases.
+Release runs on the same databases, both started at 21:34 beside each other
+with ``-j 6``:
+
+- ``signoff run signoff/ravine_tmx_soft_trigger.toml --release`` (48 minutes,
+  to 22:22): **SIGNOFF PASS ravine_tmx_soft_trigger: 31 passed; not
+  applicable: antenna, rebuilt, levels**. All six planted faults were caught
+  (the Gray bit detour, the clock leaf detour, the SLVT swap, the scan enable
+  tie and the lane port swap on the ECO database, and the missing
+  ``apb_prdata`` reset in the patched RTL), and the record's 19 figures matched
+  those that the whole run wrote.
