@@ -52,3 +52,7 @@ with ``-j 6``:
   tie and the lane port swap on the ECO database, and the missing
   ``apb_prdata`` reset in the patched RTL), and the record's 19 figures matched
   those that the whole run wrote.
+- ``signoff run signoff/ravine_tmx.toml --release`` on the rebuilt 1.0
+  database (57 minutes, to 22:31): **SIGNOFF PASS ravine_tmx: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels**, with all nine planted faults
+  caught and the record's 19 figures matching route-06's.
