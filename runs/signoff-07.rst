@@ -106,13 +106,93 @@ on to route every signal net again:
    ECO route round2: 1858 s, exit None, time-out, not clean, DRT-1231 pins: none
    ECO route: partial attempt not clean (time bound reached during a round), every signal net is routed again
 
-The full re-route started at 03:55. At 04:46 it was in its later
-iterations (3,589 violations left), running as in eco-03, whose full re-route
-took 3,732 s. Still to come in the same call: the repair over the whole block
-and the route of what it changed, refill, GDS, the views and their checks, the
-reports, the scan shift and four-state simulations, the model check and the
-ECO's whole sign-off run; then ``signoff run
-signoff/ravine_tmx_soft_trigger.toml --release``. This record is written
-while the call runs and says only what had ended by then. If the session's
-limit stops the call, the same two commands in the same clone at the same
-commit resume it from the stamps; a resumed call is recorded as such.
+   ECO route full: 3802 s, exit 0, clean, DRT-1231 pins: none
+   ECO route: full route clean after 3 runs
+
+Round 1 took 1,746 s here against 1,881 s in eco-03; the rounds are bounded
+by time, so their length follows the machine, but the full route starts from
+the edited database and its outcome does not depend on them. The repair over
+the whole block then found nothing to change, as in eco-03:
+
+::
+
+   ECO repair: before, setup WNS 54.02 ps at SS, hold WNS 7.28 ps at FF
+   ECO repair: 0 cells new, resized, moved or connected anew, 0 nets to route
+   final: SS setup WNS 54.0 ps, TNS 0.0 ps; FF hold WNS 7.3 ps; 81969 cells, 12517.6 um2, utilization 55.9%
+
+Seconds by ECO stage at twelve threads (``build/eco/soft_trigger/stamps/times.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - patched copy and its synthesis
+     - 94
+   * - edit
+     - 71
+   * - routing: partial rounds 1 and 2, full re-route
+     - 7,406 (1,746, 1,858, 3,802)
+   * - extraction
+     - 56
+   * - repair (nothing changed, no routing)
+     - 139
+   * - finish, GDS
+     - 322
+   * - views (Liberty at SS and FF, SDC for each mode)
+     - 655
+
+The project's checks on the ECO database in the same call, from its log:
+
+- ``views-check``: the trial top reached all 1,623 signal pins with 0 router
+  violations; the standalone SDCs passed (``SDC PASS`` in 53 s).
+- Liberty arcs: 8 of 72 arcs outside the check's limits, the same eight arcs
+  and figures as eco-03 (clock-to-output up to 6.04 ps low on
+  ``fab_tx_ready`` at SS, hold up to 1.36 ps low on ``trig_in`` at SS). The
+  miss stands as ``own:liberty_arcs`` in ``signoff/pending``, so make goes on.
+- ``report_gray``: all 16 buses within limits at SS and at FF;
+  ``report_vt``: SLVT share within the limit.
+- scan shift: 13 chains shifted at their expected length and polarity on the
+  ECO netlist; four-state simulation of the patched RTL: no unknown output
+  from 40 to 3,000 ns; the model check passed.
+
+The ECO's whole sign-off run (``signoff run
+signoff/ravine_tmx_soft_trigger.toml -j 12 --out
+build/signoff/ravine_tmx_soft_trigger``, 05:30 to 06:04, with the locked copy
+beside the clone) gave
+
+**SIGNOFF PASS ravine_tmx_soft_trigger: 31 passed; not applicable: antenna,
+rebuilt, levels**
+
+- ``lock``: 2 of 2, the released RTL and testbench and the limits unchanged.
+- ``frozen``: 8 of 8, no change in ports, pins, pin order, outline,
+  placement, clock tree, M8 or M9 against the rebuilt 1.0 final database.
+- ``goals``: ``cells_added`` 2 (at most 60), ``nets_rerouted`` 37,441 (no
+  bound), link 128 Gb/s, latencies 4 and 4 cycles, die area 39,191 um2.
+- ``slack``: setup +54.021 ps, hold +7.284 ps; 81,969 placed cells, 78.06 mW,
+  IR drop 2.14%.
+- ``record``: 19 of 19 figures equal to the digits that signoff-06 wrote for
+  release 1.1 from the database of eco-03 (setup 0.054021 ns, hold
+  0.007284 ns, wire length 718,664 um), so the single call rebuilt the ECO
+  database of eco-03 as well.
+- ``faults``: the one fault that a whole run plants was caught; its note says
+  that the project's copies for planted faults leave out 142 built files over
+  1 MB, since the project is over 3 GB.
+
+``make signoff THREADS=12`` ended at 06:04:54 with exit status 0 after
+6 hours 55 minutes 35 seconds of wall time (``/usr/bin/time``), in one call
+and without a resume.
+
+The release run
+---------------
+
+``signoff run signoff/ravine_tmx_soft_trigger.toml --release -j 4 --out
+build/signoff/release_soft_trigger`` was started at 05:31, while the make
+call's last step, the ECO's whole sign-off run, was still running: by then
+make had written every file that the run reads (the ECO database, netlist,
+SPEF, GDS, views and reports), and starting it then let it end within the
+session. It ran at four threads beside the whole run's twelve, so that the
+two together did not oversubscribe the fifteen cores by much.
+
+At 06:22 the release run was still running (its ``macros`` check had passed
+at 1,575 s); its verdict is not part of this record until it ends.
