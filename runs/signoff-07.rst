@@ -194,5 +194,14 @@ SPEF, GDS, views and reports), and starting it then let it end within the
 session. It ran at four threads beside the whole run's twelve, so that the
 two together did not oversubscribe the fifteen cores by much.
 
-At 06:22 the release run was still running (its ``macros`` check had passed
-at 1,575 s); its verdict is not part of this record until it ends.
+It ended at 06:47 with exit 0, after 76 minutes:
+
+**SIGNOFF PASS ravine_tmx_soft_trigger: 31 passed; not applicable: antenna,
+rebuilt, levels**
+
+``faults`` caught all six planted faults (6 of 6), ``lock`` and ``frozen``
+passed, and the record's 19 figures matched signoff-06's.
+
+The release record of 1.1 is therefore complete at commit 34ec24e: one make
+call from an empty build folder that rebuilt release 1.0 exactly and made the
+ECO on it, and the release run, from 23:09 to 06:47 (7 hours 38 minutes).
