@@ -22,6 +22,8 @@ tx_expect_T         36      1,024  {free[15:0], link[127:0]} of that word, free 
 rx_down_trace       32      N      downstream words that rx_trace delivers for rx_link_trace
 probe_burst         33      N      {3'b0, probe_valid, probe_data[127:0]} of core cycle k
 records_burst       32      N      ring words written for probe_burst, oldest first
+probe_trigger_R     33      N      {2'b0, trig_in, probe_valid, probe_data[127:0]} of core cycle k
+records_trigger_R   32      N      ring words written for probe_trigger_R, oldest first
 ==================  ======  =====  ==========================================
 
 The tables come in four sets. In ``mixed`` about 75% of the descriptors are
@@ -49,7 +51,15 @@ ring word is its key record. records_burst fits in the ring without wrapping.
 The dense stretch of probe_burst depends on when a sample fits into the local
 FIFO. The model counts the FIFO as it stands before the merge takes a word in
 the same cycle, and a sample's records (with an overflow record ahead of them
-when one is due) must leave one entry free for the trigger record.
+when one is due) must leave one entry free, which a trigger record of the same
+cycle takes.
+
+The trigger files test that rule at its edge, with ``POST_COUNT`` = 3 and the
+same conditions as the burst otherwise. Every line is valid and changes all
+eight probe words, so the local FIFO fills by one word a cycle until samples
+are dropped. trig_in is high on one line, where the trigger record and the
+sample's records fill the room exactly. In ``key`` that sample is an overflow
+record and a key, and in ``sample`` it is a two-word sample record.
 """
 
 import argparse
@@ -277,6 +287,58 @@ def compress_burst(lines):
     return system
 
 
+# Trigger at the edge of the fit rule
+
+TRIGGER_POST_COUNT = 3
+TRIGGER_LINES = 80
+
+
+def full_rate_probes():
+    rng = random.Random(5209)
+    values = [rng.getrandbits(16) for _ in range(model.PROBE_WORDS)]
+    lines = []
+    for _ in range(TRIGGER_LINES):
+        values = [value ^ rng.randrange(1, 0x10000) for value in values]
+        lines.append((True, model.probe_data(values)))
+    return lines
+
+
+def trigger_run(lines, trigger_line):
+    """The capture with trig_in on one line, and the room and pushed words of that line."""
+    system = model.TraceSystem(post_count=TRIGGER_POST_COUNT)
+    system.start_capture()
+    at_trigger = None
+    for index, (valid, data) in enumerate(lines):
+        room = model.FIFO_WORDS - len(system.local)
+        pushed = len(system.local_pushed)
+        system.cycle(valid=valid, data=data, trig_in=index == trigger_line)
+        if index == trigger_line:
+            at_trigger = (room, system.local_pushed[pushed:])
+    while not system.idle():
+        system.cycle()
+    return system, at_trigger
+
+
+def trigger_cases():
+    """name -> (probe lines, trigger line, system) for the first trigger line of each kind."""
+    lines = full_rate_probes()
+    found = {}
+    for line in range(1, 61):
+        system, (room, words) = trigger_run(lines, line)
+        if len(words) != room or len(words) < 3 or not model.is_local_trigger(words[0]):
+            continue
+        if model.record_type(words[1]) == model.OVERFLOW:
+            kind = "key"
+        elif model.record_type(words[1]) == model.SAMPLE:
+            kind = "sample"
+        else:
+            continue
+        found.setdefault(kind, (lines, line, system))
+    if set(found) != {"key", "sample"}:
+        raise AssertionError(f"trigger cases found only for {sorted(found)}")
+    return found
+
+
 # All files
 
 def generate():
@@ -316,6 +378,16 @@ def generate():
         "ring words written for probe_burst, oldest first", 32, records, count_line=True,
         notes=["absolute time is in bits 121:90 of key (type 1) and trigger (type 4) first words,"
                " counted from line 0 of probe_burst"])
+    for kind, (lines, trigger_line, system) in trigger_cases().items():
+        files[f"probe_trigger_{kind}"] = hex_file(
+            f"{{2'b0, trig_in, probe_valid, probe_data[127:0]}}, line k sampled at edge k, trig_in on line {trigger_line}",
+            33, [(int(index == trigger_line) << 129) | (valid << 128) | data
+                 for index, (valid, data) in enumerate(lines)], count_line=True)
+        files[f"records_trigger_{kind}"] = hex_file(
+            f"ring words written for probe_trigger_{kind} with POST_COUNT {TRIGGER_POST_COUNT}, oldest first",
+            32, system.ring_writes, count_line=True,
+            notes=["absolute time is in bits 121:90 of key (type 1) and trigger (type 4) first words,"
+                   f" counted from line 0 of probe_trigger_{kind}"])
     return files
 
 
@@ -663,6 +735,35 @@ def check_negative(checker):
     checker.check(any(r.malformed for r in records), "negative: a set unused bit marks the record malformed")
 
 
+def check_soft_trigger(checker):
+    rng = random.Random(9004)
+    lines = random_probe(rng, 2000)
+    at = rng.randrange(200, 1800)
+
+    def run(trig, soft, soft_at_start=False):
+        system = model.TraceSystem(post_count=64)
+        # the CTRL write that starts capture is the cycle ahead of start_capture
+        system.cycle(soft_trigger=soft_at_start)
+        system.start_capture()
+        for index, (valid, data) in enumerate(lines):
+            system.cycle(valid=valid, data=data, trig_in=index in trig, soft_trigger=index in soft)
+        while not system.idle():
+            system.cycle()
+        return system.ring_writes
+
+    def triggers(words):
+        return sum(model.is_local_trigger(w) for w in words)
+
+    reference = run({at}, set())
+    checker.check(triggers(reference) == 1 and run(set(), {at}) == reference,
+                  f"soft trigger at line {at} writes the same ring words as trig_in")
+    checker.check(run({at}, {at}) == reference, "soft trigger and trig_in at the same edge give one trigger")
+    checker.check(run({at - 1}, {at}) == run({at - 1}, set()),
+                  "soft trigger one edge after trig_in is ignored while that trigger is pending")
+    checker.check(triggers(run(set(), set(), soft_at_start=True)) == 0,
+                  "soft trigger in the write that starts capture is ignored")
+
+
 def check_files(checker, cases):
     expected = generate()
     for name, text in expected.items():
@@ -714,6 +815,19 @@ def check_files(checker, cases):
                   f"rx_down_trace: {len(down)} words, source bit set, no idle words")
 
 
+def check_trigger_fit(checker):
+    for kind, (lines, trigger_line, system) in trigger_cases().items():
+        kept = [entry for entry in system.compressor.written if entry[1] == trigger_line]
+        checker.check([entry[0] for entry in kept] == (["trigger", "overflow", "key"] if kind == "key" else ["trigger", "sample"]),
+                      f"trigger at line {trigger_line} ({kind}): the trigger record and the sample of that"
+                      f" line are written, {[entry[0] for entry in kept]}")
+        ring = system.ring_writes
+        trigger = next(i for i, word in enumerate(ring) if model.is_local_trigger(word))
+        checker.check(len(ring) == trigger + 1 + TRIGGER_POST_COUNT,
+                      f"trigger at line {trigger_line} ({kind}): the ring stops {TRIGGER_POST_COUNT} words"
+                      f" after the trigger record")
+
+
 def self_check(cases, rounds):
     checker = Checker()
     check_link_figures(checker)
@@ -722,6 +836,8 @@ def self_check(cases, rounds):
     check_framing(checker)
     check_compression(checker, rounds)
     check_negative(checker)
+    check_soft_trigger(checker)
+    check_trigger_fit(checker)
     check_files(checker, cases)
     print(f"{'FAILED' if checker.failures else 'PASSED'}: {checker.failures} failure(s)")
     return 1 if checker.failures else 0

@@ -257,7 +257,6 @@ class ProbeCompressor:
 
     def __init__(self):
         self.armed = False
-        self.trigger_time = None
         self.sample_drops = 0
         self.written = []
         self.enable()
@@ -270,22 +269,24 @@ class ProbeCompressor:
 
     def start_capture(self):
         self.armed = True
-        self.trigger_time = None
         self.sample_drops = 0
 
-    def cycle(self, time, valid, data, trig_in, ring_running, room):
-        """Words pushed into the local FIFO this cycle. room counts free entries."""
+    def cycle(self, time, valid, data, trig_in, ring_running, room, soft_trigger=False):
+        """Words pushed into the local FIFO this cycle. room counts free entries.
+
+        soft_trigger is a CTRL write with bit 5 set that takes effect at this
+        edge, and it is ORed with trig_in. A write that also starts capture
+        finds the ring not running, because start_capture follows its cycle.
+        """
         words = []
-        if self.trigger_time is not None:
-            words += trigger_record(self.trigger_time)
-            self.written.append(("trigger", self.trigger_time, None))
-            self.trigger_time = None
-        if valid:
-            # one entry stays free for the trigger record
-            words += self.sample(time, data, room - len(words) - 1)
-        if trig_in and ring_running and self.armed:
+        if (trig_in or soft_trigger) and ring_running and self.armed:
             self.armed = False
-            self.trigger_time = time
+            words += trigger_record(time)
+            self.written.append(("trigger", time, None))
+        if valid:
+            # The sample needs room for its words and one entry more, and a
+            # trigger record of this cycle takes that entry.
+            words += self.sample(time, data, room - 1)
         return words
 
     def sample(self, time, data, room):
@@ -433,7 +434,7 @@ class TraceSystem:
             self.down_dropped = 0
         self.down.append(word)
 
-    def cycle(self, valid=False, data=0, trig_in=False, down_word=None):
+    def cycle(self, valid=False, data=0, trig_in=False, down_word=None, soft_trigger=False):
         # Rooms and ring state as seen before this edge. A word taken by the
         # merge at this edge frees its entry only for the next cycle, so the
         # compressor never depends combinationally on the merge.
@@ -452,7 +453,7 @@ class TraceSystem:
             else:
                 self.down_taken.append(word)
 
-        pushed = self.compressor.cycle(self.time, valid, data, trig_in, running, local_room)
+        pushed = self.compressor.cycle(self.time, valid, data, trig_in, running, local_room, soft_trigger)
         self.local.extend(pushed)
         self.local_pushed += pushed
         if down_word is not None:

@@ -28,6 +28,7 @@ module csr #(
   output logic         probe_enable,
   output logic [7:0]   slots_m1,
   output logic [9:0]   post_count,
+  output logic         soft_trigger,
 
   output logic         rx_tbl_req,
   output logic         rx_tbl_write,
@@ -149,6 +150,9 @@ module csr #(
       end
     end
   end
+
+  // Software trigger, write-only
+  assign soft_trigger = register_write && index == INDEX_CTRL && csr_wdata[5];
 
   // Sticky status, a new event wins over a clear in the same cycle
   logic status_clear;

@@ -10,6 +10,7 @@ module probe_compress (
   input  logic [127:0] probe_data,
   input  logic         probe_valid,
   input  logic         trig_in,
+  input  logic         soft_trigger,
   input  logic         probe_enable,
   input  logic         trig_allow,
   input  logic         capture_start,
@@ -77,7 +78,7 @@ module probe_compress (
     end else begin
       valid_a <= probe_valid;
       enable_a <= probe_enable;
-      trig_a <= trig_in;
+      trig_a <= trig_in | soft_trigger;
       time_a <= time_now;
     end
   end
@@ -187,10 +188,12 @@ module probe_compress (
 
   // Fit check and entry count
   // Both are worked out for every word count in parallel, and the record
-  // outcome only selects among them.
+  // outcome only selects among them. A trigger record of the same cycle goes
+  // into the reserved entry, so the fit check leaves it out while the entry
+  // count keeps it.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      fits_by_need[n] = 6'(used) + 6'(trig_b) + 6'(n) <= 6'(SampleEntries) + 6'(local_pop);
+      fits_by_need[n] = 6'(used) + 6'(n) <= 6'(SampleEntries) + 6'(local_pop);
       used_after[n] = used + 5'(trig_b) + 5'(n) - 5'(local_pop);
     end
   end

@@ -364,6 +364,7 @@ module ravine_tmx #(
 
   logic         trig_allow;
   logic         trig_accept;
+  logic         soft_trigger;
   logic         capture_start;
   logic         local_pop;
   logic         rec_trig;
@@ -384,6 +385,7 @@ module ravine_tmx #(
     .probe_data     (probe_data),
     .probe_valid    (probe_valid),
     .trig_in        (trig_in),
+    .soft_trigger   (soft_trigger),
     .probe_enable   (probe_enable),
     .trig_allow     (trig_allow),
     .capture_start  (capture_start),
@@ -517,6 +519,7 @@ module ravine_tmx #(
     .probe_enable (probe_enable),
     .slots_m1     (slots_m1),
     .post_count   (post_count),
+    .soft_trigger (soft_trigger),
     .rx_tbl_req   (rx_tbl_req),
     .rx_tbl_write (rx_tbl_write),
     .rx_tbl_addr  (rx_tbl_addr),

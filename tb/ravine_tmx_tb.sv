@@ -58,6 +58,7 @@ module ravine_tmx_tb;
   localparam logic [31:0] CTRL_CAPTURE = 32'h04;
   localparam logic [31:0] CTRL_FORWARD = 32'h08;
   localparam logic [31:0] CTRL_PROBE   = 32'h10;
+  localparam logic [31:0] CTRL_SOFT    = 32'h20;
 
   localparam int STATE_IDLE      = 0;
   localparam int STATE_RUNNING   = 1;
@@ -265,6 +266,7 @@ module ravine_tmx_tb;
   logic [127:0] down_trace [2048];
   int           burst_lines = 0;
   int           burst_records = 0;
+  int           burst_trigger_line = -1;
   int           down_trace_words = 0;
   int           slots = 256;
 
@@ -385,11 +387,15 @@ module ravine_tmx_tb;
   endfunction
 
   // Sentinel-filled reads, because these files have no fixed length
-  task automatic load_burst();
-    string probe_path = "tests/cases/probe_burst.hex";
-    string records_path = "tests/cases/records_burst.hex";
-    if (!file_exists(probe_path) || !file_exists(records_path))
+  // Probe lines {trig_in, probe_valid, probe_data} and the ring words that the
+  // model writes for them
+  task automatic load_probe_case(input string name);
+    string probe_path = {"tests/cases/probe_", name, ".hex"};
+    string records_path = {"tests/cases/records_", name, ".hex"};
+    if (!file_exists(probe_path) || !file_exists(records_path)) begin
+      fail($sformatf("%s or %s is missing", probe_path, records_path));
       return;
+    end
     for (int i = 0; i < 4096; i++)
       probe_burst[i] = '1;
     for (int i = 0; i < 2048; i++)
@@ -397,13 +403,17 @@ module ravine_tmx_tb;
     $readmemh(probe_path, probe_burst);
     $readmemh(records_path, records_burst);
     burst_lines = 0;
-    while (burst_lines < 4096 && probe_burst[burst_lines][131:129] == 3'b000)
+    burst_trigger_line = -1;
+    while (burst_lines < 4096 && probe_burst[burst_lines][131:130] == 2'b00) begin
+      if (probe_burst[burst_lines][129] && burst_trigger_line < 0)
+        burst_trigger_line = burst_lines;
       burst_lines++;
+    end
     burst_records = 0;
     while (burst_records < 2048 && records_burst[burst_records] != '1)
       burst_records++;
     if (burst_lines == 0 || burst_records == 0)
-      fail("probe_burst or records_burst holds no lines");
+      fail($sformatf("%s or %s holds no lines", probe_path, records_path));
   endtask
 
   task automatic load_down_trace();
@@ -1315,6 +1325,7 @@ module ravine_tmx_tb;
             burst_first_edge = cycle + 1;
           probe_valid <= probe_burst[burst_line][128];
           probe_data <= probe_burst[burst_line][127:0];
+          trig_in <= probe_burst[burst_line][129];
           burst_line++;
         end else begin
           probe_valid <= 1'b0;
@@ -2052,6 +2063,53 @@ module ravine_tmx_tb;
     probe_restart = 1;
   endtask
 
+  // Core edges from the launch of a CTRL write to the edge at which it takes
+  // effect, measured on the first soft trigger
+  int soft_latency = -1;
+
+  // CTRL write with soft_trigger set. Two idle pclk cycles ahead let the last
+  // handshake return low, so the bridge launches the write at the first pclk
+  // edge with apb_psel, and launch is the first core edge after that. A
+  // positive trig_delay also pulses trig_in for edge launch + trig_delay.
+  task automatic soft_trigger_write(input logic [31:0] control, input int trig_delay,
+                                    output longint launch, output longint done_edge);
+    logic [31:0] ignored;
+    bit error;
+    bit done;
+    wait_pclk(2);
+    fork
+      apb_access(1, REG_CTRL, control | CTRL_SOFT, ignored, error, done);
+      begin
+        wait(apb_psel);
+        @(posedge pclk);
+        launch = cycle;
+        if (trig_delay > 0) begin
+          do
+            @(negedge core_clk);
+          while (cycle < launch + longint'(trig_delay));
+          trig_in = 1'b1;
+          @(negedge core_clk);
+          trig_in = 1'b0;
+        end
+      end
+    join
+    done_edge = cycle;
+    require(done && !error, $sformatf("CTRL write of %08h ended with an error", control | CTRL_SOFT));
+  endtask
+
+  // Local trigger records in the last ring readout, and the index of the first
+  function automatic int ring_triggers(output int first);
+    int count = 0;
+    first = -1;
+    foreach (ring_local[i])
+      if (ring_local[i][127:126] == 2'b01 && ring_local[i][124:122] == 3'd4) begin
+        if (first < 0)
+          first = i;
+        count++;
+      end
+    return count;
+  endfunction
+
   task automatic check_trigger_record(input decode_result_t result, input string where);
     if (result.triggers != 1) begin
       fail($sformatf("%s: %0d local trigger records in the ring, expected exactly one", where,
@@ -2289,7 +2347,7 @@ module ravine_tmx_tb;
     int dropped;
     int resumes;
     far_trace_mode = FAR_TRACE_IDLE;
-    load_burst();
+    load_probe_case("burst");
     bring_up("mixed", "mixed", 16, 100, control);
     restart_far_end(8);
     wait_aligned("overflow");
@@ -2383,6 +2441,65 @@ module ravine_tmx_tb;
     require(resumes > 0, "flood: the egress never skipped and resumed");
     note($sformatf("flood: %0d downstream words dropped, egress resumed %0d times", dropped, resumes));
     finish_link_checks("overflow");
+  endtask
+
+  // Trigger at the edge of the fit rule. Probes at full rate, with all eight
+  // words changed, fill the local FIFO by one word a cycle, and trig_in comes
+  // at an edge whose sample needs exactly the room left beside the trigger
+  // record. The ring must hold that sample, as the model's ring words do. The
+  // far end must send no trace, so that the merge takes a local word in every
+  // cycle.
+  task automatic trigger_fit_captures(input logic [31:0] control);
+    string kinds [2] = '{"key", "sample"};
+    string where;
+    decode_result_t result;
+    logic [127:0] expected;
+    longint base_time;
+    int trigger_index;
+    int mismatches;
+    reg_write(REG_POST_COUNT, 3);
+    foreach (kinds[k]) begin
+      where = {"trigger_fit, ", kinds[k]};
+      load_probe_case({"trigger_", kinds[k]});
+      restart_capture(control);
+      probe_restart = 0;
+      burst_line = 0;
+      probe_mode = PROBE_BURST;
+      while (burst_line < burst_lines)
+        wait_cycles(10);
+      probe_first_edge = burst_first_edge;
+      expected_trigger_edge = burst_first_edge + burst_trigger_line;
+      wait_stopped(where, 3);
+      probe_mode = PROBE_OFF;
+      collect_ring(1024);
+      result = decode_local(ring_local, where, 1, 0);
+      check_trigger_record(result, where);
+
+      // Word by word against the model, from the trigger record on
+      base_time = burst_first_edge - time_offset;
+      trigger_index = -1;
+      mismatches = 0;
+      if (ring_local.size() != burst_records)
+        fail($sformatf("%s: ring holds %0d local words, the model writes %0d", where, ring_local.size(),
+                       burst_records));
+      for (int i = 0; i < burst_records && i < ring_local.size(); i++) begin
+        expected = records_burst[i];
+        if (expected[127:126] == 2'b01 && (expected[124:122] == 3'd1 || expected[124:122] == 3'd4))
+          expected[121:90] = expected[121:90] + 32'(base_time);
+        if (expected[127:126] == 2'b01 && expected[124:122] == 3'd4)
+          trigger_index = i;
+        if (ring_local[i] != expected) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("%s: ring word %0d (%s) is %032h, the model writes %032h", where, i,
+                           trigger_index < 0 ? "before the trigger record"
+                                             : $sformatf("trigger record + %0d", i - trigger_index),
+                           ring_local[i], expected));
+        end
+      end
+      note($sformatf("%s: trig_in at edge %0d, %0d ring words, %0d differ from the model", where,
+                     expected_trigger_edge, ring_local.size(), mismatches));
+    end
   endtask
 
   // Skew of DESKEW_DEPTH words, then one more
@@ -3049,10 +3166,75 @@ module ravine_tmx_tb;
     finish_link_checks("align_cut");
   endtask
 
-  // Trigger with a full local FIFO, then with the probes going quiet
+  // A capture that runs with probe_enable clear until a soft trigger write
+  // sets it. Samples are then taken from the edge after the write's edge, so
+  // the first key record pins that edge apart from the trigger record.
+  // trig_in is pulsed trig_lead edges ahead of the write's edge, or at the
+  // same edge for 0, and the trigger record must carry the earlier request.
+  task automatic soft_trigger_capture(input string where, input logic [31:0] control, input int trig_lead);
+    logic [127:0] key;
+    longint launch;
+    longint done_edge;
+    longint write_edge;
+    longint trigger_edge;
+    longint key_edge;
+    int first;
+    int count;
+    if (soft_latency - trig_lead < 1) begin
+      fail($sformatf("%s: no usable write latency (%0d edges) to place trig_in", where, soft_latency));
+      return;
+    end
+    reg_write(REG_POST_COUNT, 8);
+    probe_mode = PROBE_OFF;
+    wait_cycles(40);
+    write_ctrl(control & ~(CTRL_CAPTURE | CTRL_PROBE));
+    wait_cycles(40);
+    write_ctrl(control & ~CTRL_PROBE);
+    expected_trigger_edge = -1;
+    probe_mode = PROBE_QUIET;
+    soft_trigger_write(control, soft_latency - trig_lead, launch, done_edge);
+    probe_mode = PROBE_SPARSE;
+    wait_stopped(where, 8);
+    probe_mode = PROBE_OFF;
+    collect_ring(1024);
+
+    write_edge = launch + longint'(soft_latency);
+    count = ring_triggers(first);
+    if (count != 1 || first != 0 || ring_local.size() < 2) begin
+      fail($sformatf("%s: %0d local trigger records, the first at local word %0d of %0d, expected one leading the ring",
+                     where, count, first, ring_local.size()));
+      return;
+    end
+    require(ring_local_address[0] == ring_trig_ptr,
+            $sformatf("%s: trigger record at ring address %0d, TRIG_PTR is %0d", where, ring_local_address[0],
+                      ring_trig_ptr));
+    trigger_edge = longint'(ring_local[0][121:90]) + time_offset;
+    key = ring_local[1];
+    key_edge = longint'(key[121:90]) + time_offset;
+    require(key[127:126] == 2'b01 && key[124:122] == 3'd1,
+            $sformatf("%s: local word after the trigger record is %032h, not a key record", where, key));
+    require(key_edge == write_edge + 1,
+            $sformatf("%s: first sample at edge %0d, but the write was launched at edge %0d and takes %0d edges",
+                      where, key_edge, launch, soft_latency));
+    require(trigger_edge == write_edge - longint'(trig_lead),
+            $sformatf("%s: trigger record gives edge %0d, trig_in was sampled at edge %0d and the write took effect at edge %0d",
+                      where, trigger_edge, write_edge - longint'(trig_lead), key_edge - 1));
+    void'(decode_local(ring_local, where, 0, 0));
+  endtask
+
+  // Trigger with a full local FIFO, then with the probes going quiet, then
+  // the soft trigger
   task automatic test_trigger();
     logic [31:0] control = CTRL_RX | CTRL_TX | CTRL_CAPTURE | CTRL_PROBE;
     logic [127:0] last_word;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint launch;
+    longint done_edge;
+    longint ignored_launch;
+    longint ignored_done;
+    bit error;
+    bit done;
     decode_result_t result;
     far_trace_mode = FAR_TRACE_FILE;
     check_far_framing();
@@ -3100,6 +3282,88 @@ module ravine_tmx_tb;
     require(last_word[127:126] == 2'b01 && last_word[124:122] == 3'd4 && !last_word[125],
             $sformatf("trigger: with POST_COUNT 0 the last ring word is %032h, not the trigger record",
                       last_word));
+
+    // Soft trigger. The far end sends no more trace, so the rings hold local
+    // words only and stay short, and the probes alone close each window.
+    far_trace_mode = FAR_TRACE_IDLE;
+    reg_write(REG_POST_COUNT, 16);
+    probe_mode = PROBE_OFF;
+    wait_cycles(40);
+    write_ctrl(control & ~(CTRL_CAPTURE | CTRL_PROBE));
+    wait_cycles(40);
+    expected_trigger_edge = -1;
+    probe_first_edge = -1;
+
+    // In the write that starts capture
+    soft_trigger_write(control, 0, ignored_launch, ignored_done);
+    wait_cycles(2);
+    probe_restart = 1;
+    probe_gap = 8;
+    probe_mode = PROBE_SPARSE;
+    wait_cycles(60);
+    read_status(status);
+    require(int'(status[5:4]) == STATE_RUNNING,
+            $sformatf("soft trigger: ring state %0d after a soft trigger in the write that starts capture",
+                      status[5:4]));
+
+    // While running, and again inside its window. The probes pause after
+    // the first write so that the window is still open for the second.
+    soft_trigger_write(control, 0, launch, done_edge);
+    probe_mode = PROBE_OFF;
+    read_status(status);
+    require(int'(status[5:4]) == STATE_TRIGGERED,
+            $sformatf("soft trigger: ring state %0d after a soft trigger while running", status[5:4]));
+    soft_trigger_write(control, 0, ignored_launch, ignored_done);
+    read_status(status);
+    require(int'(status[5:4]) == STATE_TRIGGERED,
+            $sformatf("soft trigger: ring state %0d after a second soft trigger in the window", status[5:4]));
+    reg_read(REG_CTRL, value);
+    require(value == control, $sformatf("soft trigger: CTRL reads %08h after a write of %08h", value,
+                                        control | CTRL_SOFT));
+    probe_mode = PROBE_SPARSE;
+    wait_stopped("soft trigger", 16);
+    probe_mode = PROBE_OFF;
+    collect_ring(1024);
+    result = decode_local(ring_local, "soft trigger ring", 1, 0);
+    check_trigger_record(result, "soft trigger ring");
+
+    // The write's edge cannot be seen from the APB side, so the record is
+    // only bounded by the access here. The captures below pin it exactly.
+    if (result.triggers == 1) begin
+      require(result.trigger_edge >= launch && result.trigger_edge <= done_edge,
+              $sformatf("soft trigger: trigger record gives edge %0d, outside the CTRL write from edge %0d to %0d",
+                        result.trigger_edge, launch, done_edge));
+      soft_latency = int'(result.trigger_edge - launch);
+      note($sformatf("soft trigger taken %0d edges after the CTRL write was launched", soft_latency));
+    end
+
+    // With trig_in at the same edge, and with trig_in pending from the edge before
+    soft_trigger_capture("soft trigger with trig_in", control, 0);
+    soft_trigger_capture("soft trigger with trig_in pending", control, 1);
+
+    // During a core reset. POST_COUNT resets to 0, and with the probes off
+    // and no far-end trace nothing else reaches the ring, so a trigger that
+    // got through would leave one word and a stopped ring once capture runs.
+    note("CTRL write with soft_trigger during a core reset");
+    model_optional = 1;
+    link_stop_allowed = 1;
+    @(posedge pclk);
+    #(2.0);
+    rst_core_n = 1'b0;
+    wait_cycles(20);
+    apb_access(1, REG_CTRL, control | CTRL_SOFT, value, error, done);
+    require(done && error, "soft trigger: CTRL write during the core reset did not end with an error");
+    rst_core_n = 1'b1;
+    core_restart(control);
+    read_status(status);
+    require(int'(status[5:4]) == STATE_RUNNING,
+            $sformatf("soft trigger: ring state %0d after a soft trigger during the core reset", status[5:4]));
+    reg_read(REG_RING_WPTR, value);
+    require(value[9:0] == 0, $sformatf("soft trigger: RING_WPTR %0d after a soft trigger during the core reset",
+                                       value[9:0]));
+
+    // Trigger records at the edge of the fit rule
+    trigger_fit_captures(control);
     finish_link_checks("trigger");
   endtask
 
