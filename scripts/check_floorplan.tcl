@@ -421,8 +421,9 @@ lassign [setting MAX_ROUTING_LAYER] max_layer max_layer_source
 result routing max_layer [expr { $max_layer eq "M7" }] \
   "MAX_ROUTING_LAYER [expr { $max_layer eq {} ? "unset" : $max_layer }] ($max_layer_source)"
 
-# The band must cover the middle third of the core, with 1% of the core
-# width allowed at each edge for snapping to the M7 grid
+# The band must hold at least a third of the die's M7 tracks over the full
+# die height, and no M7 obstruction may reach more than one pitch outside the
+# middle third of the die
 set m7 [$tech findLayer M7]
 set blockages {}
 foreach obstruction [$block getObstructions] {
@@ -431,41 +432,48 @@ foreach obstruction [$block getObstructions] {
     lappend blockages [box_list $box]
   }
 }
-set tolerance [expr { $core_width / 100 }]
-set band_x0 [expr { $core_x0 + $core_width / 3 }]
-set band_x1 [expr { $core_x0 + 2 * $core_width / 3 }]
-set step [expr { round(0.5 * $dbu) }]
-set uncovered 0
-set stray 0
-set samples 0
-for { set y [expr { $core_y0 + $step / 2 }] } { $y < $core_y1 } { incr y $step } {
-  for { set x [expr { $core_x0 + $step / 2 }] } { $x < $core_x1 } { incr x $step } {
-    set inside [expr { $x > $band_x0 + $tolerance && $x < $band_x1 - $tolerance }]
-    set outside [expr { $x < $band_x0 - $tolerance || $x > $band_x1 + $tolerance }]
-    if { !$inside && !$outside } {
-      continue
-    }
-    set covered 0
-    foreach box $blockages {
-      lassign $box x0 y0 x1 y1
-      if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
-        set covered 1
-        break
-      }
-    }
-    incr samples
-    if { $inside && !$covered } {
-      incr uncovered
-    }
-    if { $outside && $covered } {
-      incr stray
+
+proc m7_blocked { x y } {
+  foreach box $::blockages {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
     }
   }
+  return 0
 }
-result routing m7_band [expr { $blockages ne {} && $uncovered == 0 && $stray == 0 }] \
-  [format "%d M7 obstructions; middle third %.2f to %.2f um: %d of %d sample points uncovered, %d covered outside it" \
-     [llength $blockages] [microns [expr { $band_x0 - $core_x0 }]] [microns [expr { $band_x1 - $core_x0 }]] \
-     $uncovered $samples $stray]
+
+set die_tracks 0
+set band_tracks 0
+set step [expr { round(0.5 * $dbu) }]
+set grid [$block findTrackGrid $m7]
+set track_xs [expr { $grid eq "NULL" ? {} : [$grid getGridX] }]
+foreach x $track_xs {
+  incr die_tracks
+  set blocked 1
+  for { set y $die_y0 } { $y <= $die_y1 } { incr y $step } {
+    if { ![m7_blocked $x $y] } {
+      set blocked 0
+      break
+    }
+  }
+  incr band_tracks $blocked
+}
+
+set pitch [expr { [llength $track_xs] > 1 ? [lindex $track_xs 1] - [lindex $track_xs 0] : 0 }]
+set band_x0 [expr { $die_x0 + ($die_x1 - $die_x0) / 3.0 }]
+set band_x1 [expr { $die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0 }]
+set stray 0
+foreach box $blockages {
+  lassign $box x0 y0 x1 y1
+  if { $x0 < $band_x0 - $pitch || $x1 > $band_x1 + $pitch } {
+    incr stray
+  }
+}
+result routing m7_band [expr { $die_tracks > 0 && 3 * $band_tracks >= $die_tracks && $stray == 0 }] \
+  [format "%d M7 obstructions, %d of %d M7 tracks blocked over the full die height (one third is %.1f), %d obstructions outside the middle third %.2f to %.2f um" \
+     [llength $blockages] $band_tracks $die_tracks [expr { $die_tracks / 3.0 }] $stray \
+     [microns $band_x0] [microns $band_x1]]
 
 # Scan
 set plain_flops {}

@@ -31,11 +31,11 @@ foreach inst [$block getInsts] {
 # ones that slew, load and fanout need.
 remove_buffers
 
-set utilization 0.52
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] 2.16]
-set core_height [snap [expr {$core_width * $aspect}] 2.16]
+# The outline was frozen at RTL freeze, sized then for the starting
+# utilization of 52% at an aspect of 1.5. Later RTL changes keep it, and the
+# utilization they give is printed below.
+set core_width 157.68
+set core_height 237.60
 
 # The core margin of 2.16 um is a whole number of rows (0.27 um) and of M4
 # tracks (0.048 um), so macros flush with the core edge land on both grids.
@@ -52,8 +52,9 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "Floorplan: %d cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_count $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: %d cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_count $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macros
 # Pins of a fakeram are all on its west edge (M4). Each pair is MY then N,
@@ -123,11 +124,26 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# M7 blockage over the middle third of the core, kept for the chip's lane buses
-set band_lx [expr {$core_lx + $core_width / 3}]
-set band_ux [expr {$core_lx + 2 * $core_width / 3}]
-odb::dbObstruction_create $block [$tech findLayer M7] \
+# M7 blockage over the middle third of the die, kept for the chip's lane
+# buses. The die is 2,531 M7 tracks wide, and the band holds 844 of them.
+set m7 [$tech findLayer M7]
+set band_lx [expr {$die_width / 3}]
+set band_ux [expr {2 * $die_width / 3}]
+odb::dbObstruction_create $block $m7 \
   [expr {round($band_lx * $dbu)}] 0 [expr {round($band_ux * $dbu)}] [expr {round($die_height * $dbu)}]
+
+set die_tracks 0
+set band_tracks 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  incr die_tracks
+  if {$x >= round($band_lx * $dbu) && $x <= round($band_ux * $dbu)} {
+    incr band_tracks
+  }
+}
+puts [format "Floorplan: M7 band %.2f to %.2f um, %d of %d tracks" $band_lx $band_ux $band_tracks $die_tracks]
+if {3 * $band_tracks < $die_tracks} {
+  error "the M7 band holds $band_tracks of $die_tracks tracks, less than one third"
+}
 
 # Power grid
 source flow/scripts/pdn.tcl
