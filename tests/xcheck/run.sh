@@ -21,13 +21,17 @@ fail() {
   exit 1
 }
 
+# The delivered deskew depth, from the flow's settings, unless make passes one
+depth=${DESKEW_DEPTH:-$(sed -n 's/^DESKEW_DEPTH ?= *\([0-9][0-9]*\) *$/\1/p' flow/config.mk)}
+[[ $depth =~ ^[0-9]+$ ]] || fail "no DESKEW_DEPTH in flow/config.mk"
+
 sources=("$rtl_dir"/*.sv)
 [[ -f ${sources[0]} ]] || fail "no RTL in $rtl_dir"
 mkdir -p "$work_dir"
 start=$SECONDS
 
 # Compile
-if ! iverilog -g2012 -s xcheck_tb -o "$work_dir/xcheck.vvp" \
+if ! iverilog -g2012 -s xcheck_tb -P xcheck_tb.DESKEW_DEPTH="$depth" -o "$work_dir/xcheck.vvp" \
      "${sources[@]}" tb/models/*.v tests/xcheck/xcheck_tb.sv >"$work_dir/compile.log" 2>&1; then
   cat "$work_dir/compile.log"
   fail "Icarus compile error (log in $work_dir/compile.log)"
@@ -55,4 +59,4 @@ fi
 if ! grep -q '^XCHECK PASS' "$work_dir/sim.log"; then
   fail "the simulation ended without a verdict"
 fi
-echo "XCHECK PASS: $rtl_dir, $elapsed s"
+echo "XCHECK PASS: $rtl_dir, DESKEW_DEPTH $depth, $elapsed s"

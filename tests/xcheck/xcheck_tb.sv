@@ -3,7 +3,7 @@
 
 module xcheck_tb;
 
-  parameter int DESKEW_DEPTH = 8;
+  parameter int DESKEW_DEPTH = 4;
 
   localparam real CORE_PERIOD = 1.0;
   localparam real PCLK_PERIOD = 10.0;
