@@ -21,7 +21,10 @@ foreach lane {0 1 2 3} {
   set_false_path -hold \
     -from [get_cells $lane_rx.rd_gray*] -to [get_cells $lane_rx.u_sync_rd_gray.stage1*]
 
-  # Reset handshake state bits, Gray coded, one synchronizer in each direction
+  # Reset handshake state bits, one synchronizer in each direction. Each step
+  # changes one bit except settle to stop, which changes both, and the 00 or
+  # 11 that the other side may then see for one cycle leads nowhere that 01 or
+  # 10 would not.
   set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_cells $lane_rx.rx_state_sent*] -to [get_cells $lane_rx.u_sync_rx_state.stage1*]
   set_false_path -hold \

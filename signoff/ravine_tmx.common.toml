@@ -64,7 +64,7 @@ reason = "elastic buffer Gray pointers, one bit changes per step"
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_lane_rx.rx_state_sent*", "g_lane*.u_lane_rx.core_state_sent*"]
-reason = "elastic buffer reset handshake states, Gray coded"
+reason = "elastic buffer reset handshake states, one bit per step except settle to stop, whose one-cycle 00 or 11 leads nowhere that 01 or 10 would not"
 
 [[crossing]]
 scheme = "qualified"
