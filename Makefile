@@ -6,7 +6,7 @@ SHELL := /bin/bash
 # OpenROAD threads go in the environment, so that a new thread count does
 # not rerun a stage. Synthesis always uses 4.
 export THREADS ?= 4
-DESKEW_DEPTH ?= 4
+DESKEW_DEPTH ?= $(shell sed -n 's/^DESKEW_DEPTH ?= *//p' flow/config.mk)
 RTL          ?= $(sort $(wildcard rtl/*.sv))
 
 BUILD   := build/flow
@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan global-place place cts global-route route eco eco-vt finish gds layout-reports \
 	floorplan-picture views views-check ci-flow ci-checks picture clean ci ci-function ci-early ci-floorplan \
-	model-check xcheck scan-shift signoff drop-report ci-eco-function liberty-arcs
+	model-check xcheck scan-shift signoff release drop-report liberty-arcs
 
 synth:
 	@mkdir -p $(LOGS)
@@ -231,7 +231,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 xcheck:
-	tests/xcheck/run.sh
+	env DESKEW_DEPTH=$(DESKEW_DEPTH) tests/xcheck/run.sh
 
 scan-shift: finish
 	tests/scan/run.sh --odb $(FINAL)/6_final.odb --work build/sim/scan_final
@@ -249,27 +249,24 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/ci_early
 
-# Release 1.1's patched sources: lock, design and bench
-ci-eco-function: eco-source
-	signoff run signoff/ravine_tmx_soft_trigger.toml -j $(THREADS) --only lock,design,bench \
-	  --out build/signoff/ci_eco_function
-
 # The README's test command
-ci: model-check xcheck ci-function ci-eco-function ci-flow ci-floorplan ci-early
+ci: model-check xcheck ci-function ci-flow ci-floorplan ci-early
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then the release 1.1 ECO on its database
-signoff: gds views views-check liberty-arcs layout-reports floorplan-picture scan-shift xcheck model-check
+SIGNOFF_INPUTS := gds views views-check liberty-arcs layout-reports floorplan-picture scan-shift xcheck model-check
+
+signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/ravine_tmx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx
-	$(MAKE) --no-print-directory eco-signoff
+
+# The release bars, with the faults that only a release plants
+release: $(SIGNOFF_INPUTS)
+	signoff run signoff/ravine_tmx.toml --release -j $(THREADS) --out build/signoff/release
 
 # Drop inside and outside the reserved M7 band, from the sign-off run's IR results
 drop-report:
 	python3 scripts/report_drop.py --ir-dir build/signoff/ravine_tmx/ir --def $(FINAL)/6_final.def
 
 clean:
-	rm -rf $(BUILD) build/eco
-
-include eco/soft_trigger.mk
+	rm -rf $(BUILD)

@@ -139,4 +139,4 @@ eco-model-check: eco-source
 	python3 $(ECO_SRC)/model/gen_cases.py --check --cases tests/cases
 
 eco-signoff: eco-gds eco-views eco-views-check eco-reports eco-scan-shift eco-xcheck eco-model-check
-	signoff run signoff/ravine_tmx_soft_trigger.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx_soft_trigger
+	signoff run eco/ravine_tmx_soft_trigger.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ravine_tmx_soft_trigger
