@@ -249,12 +249,14 @@ Words are numbered from each ALIGN, which is word 0. For each cycle with the
 transmit direction running, the word is chosen in this order:
 
 1. ALIGN, if it is the first word after the direction started (transmit enable
-   set, or the core leaving reset with transmit enable set), or if at least
-   16,384 words have been sent since the last ALIGN and the transmit slot counter
-   is at 0 (a round boundary).
+   set, or the core leaving reset with transmit enable set), or if its word
+   number is 16,384 or more and the transmit slot counter is at 0 (a round
+   boundary).
 2. SKIP, if the word number is a nonzero multiple of 2,048.
 3. Otherwise a slot word, which carries transmit slot ``s`` and advances the slot
-   counter to ``s + 1``, or to 0 after slot ``SLOTS - 1``.
+   counter to ``s + 1``, or to 0 after slot ``SLOTS - 1``. A counter above
+   ``SLOTS - 1``, after ``SLOTS`` is lowered while the direction runs, counts
+   on to 255 and then to 0.
 
 With the direction stopped, every lane sends IDLE. The transmit slot counter
 restarts at 0 with each ALIGN. Because ALIGN waits for a round boundary, a round
@@ -282,6 +284,9 @@ FIFOs and starts the ALIGN hunt again. It is caused by any of:
 * at the edge on which the last lane's ALIGN is written, any lane holding more
   than ``DESKEW_DEPTH`` words behind its ALIGN,
 * an elastic buffer leaving the running state (a reset of either side).
+
+Each of these sets ``align_lost`` only while receive is enabled, whether the
+lanes were aligned or still hunting.
 
 With lanes skewed by whole words on a common clock, a skew of ``DESKEW_DEPTH``
 words aligns and one more word is flagged. The two spare entries absorb holes on
@@ -367,6 +372,9 @@ Trace format
 Trace words are 128 bits. Bits 127:126 give the kind and bit 125 the source.
 Records start at a word boundary. A record takes one word, or two when its type
 needs a continuation word, which is the very next word of the same source.
+A skip at the egress or a drop at the downstream FIFO can split a two-word
+record, so a reader discards a first word that the next word of its source does
+not continue, and a continuation word without its first word.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +425,9 @@ In the first word, bits 124:122 give the record type.
      - none
 
 Unused bits are zero. A sample record with seven or eight changed words takes a
-continuation word. The absolute time is the core cycle count since the core left
-reset, modulo 2\ :sup:`32`. The delta time is the number of cycles since the
+continuation word. The absolute time is 0 at the third core edge at which
+``rst_core_n`` is sampled high after its release, and counts core edges from
+there, modulo 2\ :sup:`32`. The delta time is the number of cycles since the
 previous sample or key record.
 
 Compression rules
@@ -438,14 +447,16 @@ Compression rules
 * A sample fits when the local FIFO, counted at the start of the cycle before
   the merge takes a word, has room for the sample's words and one entry more.
   An overflow record and the key that follows it are written in the same cycle
-  and need room for three words and one more.
+  and need room for three words and one more. A trigger record written in the
+  same cycle takes that one entry more.
 * A sample with no changed word writes nothing, even while an overflow record
   is waiting.
 * One FIFO entry is reserved for the trigger record. A trigger request is latched
   while the ring is running and no trigger is pending or in its window. The
   trigger record carries the time of the cycle in which ``trig_in`` was high. It
-  is written in the next cycle, ahead of any sample of that cycle, into the
-  reserved entry if needed. Later requests are ignored until capture is started
+  is written ahead of the sample taken in the cycle of the request, into the
+  reserved entry if needed, so that sample is one of the ``POST_COUNT`` words.
+  Later requests are ignored until capture is started
   again.
 
 Merge and egress
@@ -457,6 +468,12 @@ alternating between the two FIFOs when both hold words, and writes it to the rin
 while capture runs. It never waits for the link. A downstream word that finds its
 FIFO full is dropped and counted. A drop record with the count, with source bit
 1, is queued ahead of the next downstream word that fits.
+
+When both FIFOs hold words, the merge takes from the one it did not take from
+last. A downstream word is dropped when its FIFO, counted at the start of the
+cycle before the merge takes a word, lacks room for it and any drop record
+waiting ahead of it, and a drop record takes an entry. Beyond that, how local
+and downstream words that arrive close together interleave is free.
 
 While forwarding is enabled, each local word that the merge takes is also offered
 to the egress FIFO of 16 words. If it is full the word is skipped and counted,
@@ -621,17 +638,22 @@ Requests that meet
    * - Soft trigger while a trigger is pending or in its window
      - Ignored.
    * - APB access while the core is in reset
-     - Error response, read data 0.
+     - Error response, read data 0, as judged below.
    * - ``CTRL`` write while the core is in reset
-     - Error response. A soft trigger in it is not taken.
+     - Error response, as judged below. A soft trigger in it is not taken.
    * - Core reset during an APB access
-     - The access ends with an error response. A late completion is ignored.
+     - Error response, as judged below. A late completion is ignored.
    * - APB access in the first ``pclk`` cycle after ``rst_apb_n`` is released
      - Served normally.
    * - Setting ``tx_enable`` while the transmit direction stops
      - The direction restarts with ALIGN.
    * - Local and downstream words both waiting at the merge
      - Taken alternately, one word per cycle.
+
+An access is judged when its request reaches the core side, two to three core
+cycles after the access starts. It ends with an error if the synchronized core
+reset is asserted then, or asserts before ``csr`` answers, and is served normally
+otherwise.
 
 Resets
 ------
@@ -649,8 +671,8 @@ alone does.
      - All core logic and registers return to their reset values. Transmit lanes
        send IDLE and ``fab_tx_ready`` is low. ``fab_rx_*`` are zero. Probe
        samples and triggers are ignored. Each elastic buffer is reset through its
-       handshake. Table and ring contents are kept. An APB access during the
-       reset, or cut by it, ends with an error.
+       handshake. Table and ring contents are kept. An APB access ends with an
+       error as given in `Requests that meet`_.
    * - ``rst_rxn_n``
      - Lane n's receive side stops and its words are dropped. Its elastic buffer
        is reset through the handshake, so the deskew loses alignment and all
@@ -663,8 +685,10 @@ Elastic buffer reset handshake
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each side of an elastic buffer has a state sent to the other side as two bits
-through two-flop synchronizers. The states are Gray coded, so one bit changes at
-each step.
+through two-flop synchronizers. Every step changes one bit except settle to stop,
+which changes both, so the other side can see 00 or 11 for one cycle. Either
+leads only where 01 or 10 would, and the seven-cycle wait in stop keeps it from
+clearing a pointer in use.
 
 .. list-table::
    :header-rows: 1
