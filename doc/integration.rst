@@ -6,8 +6,10 @@ link. The PHY abuts its west edge with four lanes and their recovered clocks,
 the fabric buses leave on the east edge, APB comes in from the north and the
 scan ports sit on the south edge. The block runs at 1.0 GHz in ASAP7 and holds
 ten fakeram macros. Figures measured on the layout come from run route-06, the
-last whole run, on its final database (``build/flow/results/6_final.odb``) and
-its views, and the rest are taken from the flow scripts and the constraints.
+database of releases 1.0 and 1.1, on its final database and its views, and the
+rest are taken from the flow scripts and the constraints. Release 1.2 is laid
+out afresh (run route-07) and is not yet signed off. `Release 1.2`_ below
+gives what it changes.
 The outline, the power grid and the pin groups are the same in every run since
 route-04; the positions of single pins inside a group are the pin placer's and
 moved between runs.
@@ -104,10 +106,12 @@ section Ports. The design does not read ``apb_paddr[1:0]`` or ``apb_penable``.
 Reserved M7 band
 ----------------
 
-A vertical band from x = 54.72 um to x = 107.28 um, over the full height of the
+A vertical band from x = 54.00 um to x = 108.00 um, over the full height of the
 die (y 0 to 241.92 um), is kept free on M7 for the chip's lane buses. It is the
-middle third of the core, 52.56 um wide, which is about 820 M7 tracks at the
-0.064 um pitch. The block's database carries an M7 routing obstruction there,
+middle third of the die, 54.00 um wide, and holds 844 of the die's 2,531 M7
+tracks at the 0.064 um pitch. The databases of releases 1.0 and 1.1 reserve
+only the middle third of the core, x = 54.72 to 107.28 um or 821 tracks, which
+is 23 tracks short of a third. The block's database carries an M7 routing obstruction there,
 so neither its signals nor its power grid use M7 inside the band. The abstract
 is written with that obstruction taken out, and it has no M7 obstruction in
 the band (route-06 views), so the chip's router sees the band open.
@@ -479,23 +483,28 @@ miss is listed as an open item below.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the software trigger ECO (run eco-03). For the
-chip it changes the following:
+Release 1.1 is release 1.0 with the software trigger as an ECO (run eco-03),
+with every 1.0 pin, cell, clock tree cell and M8 and M9 shape kept. Its
+databases and views were built under ``build/eco/soft_trigger`` at commit
+34ec24e.
+
+Release 1.2
+-----------
+
+Release 1.2 replaces 1.0 and 1.1 with one layout from the current RTL (run
+route-07), on the same outline, pin groups and power grid. For the chip it
+changes the following:
 
 - ``CTRL`` bit 5 (``soft_trigger``, write-only, reads 0) fires a trigger as a
-  ``trig_in`` sampled at the edge at which the ``CTRL`` write takes effect.
-  The Ravine-TMX interface gives its rules.
-- The pins, the outline, the placement of every 1.0 cell, the clock trees
-  and the M8 and M9 mesh are unchanged. The abstract keeps every pin shape,
-  and only its obstructions move where cells and wires changed. Sign-off's ``frozen`` check holds all of these against the 1.0
-  database. Two cells were added (``soft_trigger_decode`` and
-  ``soft_trigger_merge``).
-- Every signal net was routed again, so the netlist, GDS, SPEF and Liberty
-  models are new and must be taken from ``build/eco/soft_trigger`` (``results``
-  and ``views``). The clock insertion moved by at most 0.3 ps per domain, and
-  the ``core_clk`` skew is 49.3 ps at SS against 49.1 ps in 1.0.
-- The abstract LEF is rebuilt from the ECO database, and its trial route
-  reached all 1,623 signal pins with no violation (``make eco-views-check``).
+  ``trig_in`` sampled at the edge at which the ``CTRL`` write takes effect, as
+  in 1.1.
+- The sample taken at the trigger edge is kept whenever it fits beside the
+  trigger record. In 1.0 and 1.1 it was dropped and counted in that case.
+- The reserved M7 band is 54.00 to 108.00 um, 0.72 um wider on each side.
+- Every cell and wire is placed and routed anew, so the netlist, GDS, SPEF,
+  abstract, Liberty models and SDCs are new and come from ``build/flow/results``
+  and ``build/views``. Pins keep their groups, but their order inside a group
+  is the pin placer's and must be taken from the new abstract.
 
 Open items
 ----------

@@ -354,7 +354,7 @@ Crossings
      - qualified by the synchronized write pointer
      - 4
    * - Elastic buffer handshake state, each direction
-     - two-flop synchronizer, Gray coded
+     - two-flop synchronizer, one bit per step except settle to stop
      - 8 buses of 2 bits
    * - APB request and acknowledge
      - four-phase handshake, two-flop synchronizers
@@ -551,7 +551,7 @@ freeze (see below). The origin is the south-west corner.
 
 Macros are placed in orientations N and MY only, so their M4 pins, all on one
 edge, face a channel. Signals route on M1 to M7, and a vertical band over the
-middle third of the core is blocked on M7 for the chip's lane buses. Power runs
+middle third of the die is blocked on M7 for the chip's lane buses. Power runs
 on M1 and M2 rails, M5 and M6 straps, M7 straps over the outer two thirds, and an
 M8 and M9 mesh with the supply pins on M9. The macros' M4 supply pins are crossed
 by M5 straps. The drop analysis assumes 4 mW for each 256x64 macro and 7 mW for
@@ -592,26 +592,26 @@ capture start (the bench found an overflow record from before the start).
 Releases
 --------
 
-Release 1.0 is the block as described above, built by ``make`` from the frozen
-RTL. Release 1.1 is release 1.0 with one ECO, the software trigger. ``CTRL``
-bit 5 (``soft_trigger``, write-only) fires one trigger under every rule of
-``trig_in``. In the RTL the ``CTRL`` write decode is ORed with ``trig_in`` in
-the non-reset branch of the register that samples ``trig_in`` in
-``probe_compress``, so the soft trigger reaches the trigger-window arbiter as a
-``trig_in`` sampled at that edge would, and the register's synchronous reset
-still wins. No register, clock or crossing is added.
+Release 1.0 was the block as described above, laid out from the frozen RTL.
+Release 1.1 added the software trigger as an ECO on the 1.0 database. Release
+1.2 is the current block, laid out afresh through the whole flow on the frozen
+outline, and it replaces both.
 
-The 1.0 sources and flow scripts stay as they are, and ``make`` still rebuilds
-the 1.0 database exactly. The change is carried as a patch (``eco/soft_trigger.patch``)
-that ``make`` applies to a copy of the RTL, testbench and model under
-``build/eco``. The copy is synthesized with the 1.0 settings as the reference
-for equivalence, and ``eco/soft_trigger.tcl`` edits the 1.0 final database.
-The edit adds two gates in free sites next to their nets: a NOR of the
-``CTRL`` write decode (low while ``CTRL`` is written) and the inverse of write
-data bit 5, and an OR of that with the buffered ``trig_in`` ahead of the
-register's reset gate. Pins, outline, placement of every 1.0 cell, the clock
-trees and the M8 and M9 mesh are unchanged, and the ECO's own sign-off
-configuration checks that against the 1.0 database. Routing only the changed
-nets did not end clean within its bounds, so every signal net was routed
-again. Sign-off counts 37,441 nets whose wiring differs from 1.0, and the
-timing moved by less than 1.5 ps at every corner (run eco-03).
+Release 1.2 holds three changes against 1.0:
+
+- The software trigger of 1.1. ``CTRL`` bit 5 (``soft_trigger``, write-only)
+  fires one trigger under every rule of ``trig_in``. The ``CTRL`` write decode
+  is ORed with ``trig_in`` in the non-reset branch of the register that samples
+  ``trig_in`` in ``probe_compress``, so the soft trigger reaches the
+  trigger-window arbiter as a ``trig_in`` sampled at that edge would. No
+  register, clock or crossing is added.
+- The fit check of ``probe_compress`` leaves out a trigger record written in
+  the same cycle, which goes into the reserved sixteenth entry, while the
+  entry count keeps it. In 1.0 and 1.1 the sample taken at the trigger edge
+  was dropped whenever it fitted only beside the trigger record.
+- The reserved M7 band is sized from the die, x = 54.00 to 108.00 um, 844 of
+  the die's 2,531 M7 tracks. In 1.0 and 1.1 it was a third of the core, 821
+  tracks.
+
+The 1.1 ECO scripts and patch stay in ``eco/``. They apply to the 1.0 sources
+and run only at the release 1.1 commit, which the README names.
