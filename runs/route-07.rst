@@ -63,3 +63,103 @@ RTL the same run gives
 and all twelve bench runs of ``design.json`` passed in Verilator on the mended
 RTL. A thirteenth bench run was tried first, but sign-off's ``design`` check
 allows at most twelve runs, so the captures are part of the ``trigger`` run.
+
+Other changes in the same layout
+--------------------------------
+
+- The floorplan stage writes the frozen core (157.68 x 237.60 um, die 162.00 x
+  241.92 um) instead of deriving it from the synthesized area, and prints the
+  utilization that the netlist gives:
+
+  ::
+
+     Floorplan: 79720 cells 10601.4 um2, macros 8426.9 um2, core 157.68 x 237.60 um, die 162.00 x 241.92 um, utilization 50.8%
+     Floorplan: M7 band 54.00 to 108.00 um, 844 of 2531 tracks
+
+- The M7 band is the middle third of the die, 844 of the 2,531 M7 tracks. The
+  floorplan check counts the tracks blocked over the full die height. On the
+  placed database of this run it passes (``844 of 2531 M7 tracks blocked``),
+  and on a copy with the band of releases 1.0 and 1.1 (54.72 to 107.28 um) it
+  fails (``822 of 2531``), so the check sees the old shortfall.
+  ``flow/scripts/pdn.tcl`` still says "middle third of the core" in a comment;
+  it was left as it is because the floorplan stage had already run with it,
+  and it changes no shape.
+- ``make xcheck`` takes ``DESKEW_DEPTH`` from ``flow/config.mk``. It reads
+  ``ID`` 52545804 and passes (no unknown control output from 40 to 3,000 ns).
+  With a depth that cannot be read it fails (``XCHECK FAIL: no DESKEW_DEPTH in
+  flow/config.mk``).
+- The crossing reason and the SDC comment on the reset handshake no longer
+  call its state Gray coded.
+
+Function checks on the release 1.2 RTL
+--------------------------------------
+
+``signoff run signoff/ravine_tmx.toml --only lock,design,bench,coverage,mutants
+-j 3`` at commit f803c0e's RTL and testbench:
+
+::
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        20 of 20 items passed, 355 s
+   PASS  coverage     3 of 3 items passed, 358 s
+   PASS  mutants      2 of 2 items passed, 917 s
+
+Lines and branches are covered in full (915 and 370). Mutants: 30 of 30 and
+18 of 20 in control logic, with the same two survivors as before (90 and 108).
+``signoff run --early`` on this run's placed database passed its 5 checks.
+
+The flow
+--------
+
+``make views THREADS=12`` from an empty build folder, started at 19:00 UTC on
+2026-12-24 with the sources of commits f803c0e to 83a7698 (their flow inputs
+are equal to what ran). This host is a 15-core 2.0 GHz machine, and every
+stage took about twice to three times as long as in route-06; during
+synthesis, placement and global routing Verilator builds and the function
+checks ran beside it. Seconds by stage (``build/flow/stamps/times.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-07
+     - route-06
+   * - synthesis
+     - 157
+     - 88
+   * - floorplan and scan swap
+     - 33 (run twice, once before the SDC comment changed)
+     - 14
+   * - global placement and scan stitch
+     - 726
+     - 329
+   * - placement
+     - 378
+     - 172
+   * - clock tree
+     - 420
+     - 209
+   * - global route
+     - 2,262
+     - 845
+   * - detailed route
+     - 9,312
+     - 3,577
+
+Stage figures, from the flow's own timing at SS (setup) and FF (hold):
+
+::
+
+   place: SS setup WNS 158.7 ps, TNS 0.0 ps; FF hold WNS -14.7 ps; 77285 cells, 11703.8 um2, utilization 53.7%
+   cts: SS setup WNS 8.3 ps, TNS 0.0 ps; FF hold WNS 9.8 ps; 81548 cells, 12465.2 um2, utilization 55.8%
+   global_route: SS setup WNS 12.1 ps, TNS 0.0 ps; FF hold WNS 6.1 ps; 82315 cells, 12566.7 um2, utilization 56.0%
+   Global route: total overflow 0
+
+M7 was 5.64% used in the global route (27,530 of 488,343), so the 23 tracks
+given up to the band cost little. Detailed routing converged as in route-06 (35,077,
+5,021, 3,820, 86, 8, 8, 0 violations) to a wire length of 732,999 um, and
+``Detailed route: 0 violations``, ``0 antenna violations``. The ECO stage's
+repair then inserted one slew buffer and 16 hold buffers and reported 127
+cells new, resized, moved or connected anew, so it routes every signal net again
+(``wires of 83049 signal nets taken out``), which took 3,316 s in route-06.
