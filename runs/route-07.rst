@@ -163,3 +163,20 @@ given up to the band cost little. Detailed routing converged as in route-06 (35,
 repair then inserted one slew buffer and 16 hold buffers and reported 127
 cells new, resized, moved or connected anew, so it routes every signal net again
 (``wires of 83049 signal nets taken out``), which took 3,316 s in route-06.
+
+The ECO stage's full re-route ended clean after 10,921 s (3,316 s in
+route-06), with the violations going 34,813, 4,955, 3,624, 71, 9, 6, 0 and a
+wire length of 732,790 um:
+
+::
+
+   ECO: 0 detailed route violations
+   ECO: 0 antenna violations
+   ECO Vt: before, hold WNS 5.01 ps, setup WNS 33.91 ps
+   ECO Vt: 0 buffers swapped, hold WNS 5.01 ps, setup WNS 33.91 ps
+
+By the flow's own timing the routed database meets setup at SS with 33.91 ps
+and hold at FF with 5.01 ps, against 53.61 ps and 7.29 ps in route-06. These
+are not sign-off figures. At the last commit the finish stage, the GDS, the
+views, the project's reports and both sign-off runs had not run; they were
+left to the next session, from the stage databases saved in the build folder.

@@ -44,3 +44,4 @@ signoff-06,2026-12-23,5e39644,whole sign-off runs of 1.0 (rebuilt) and 1.1 (ECO)
 signoff-07,2026-12-24,34ec24e,release 1.1 record: make signoff from an empty build folder (1.0 part),53.61,0.0,7.29,n/a,0,12517,81967
 signoff-07,2026-12-24,34ec24e,release 1.1 record: make signoff from an empty build folder (1.1 part),54.02,0.0,7.28,n/a,0,12518,81969
 route-07,2026-12-24,83a7698,global_route,12.1,0.0,6.1,0,n/a,12566.7,82315
+route-07,2026-12-24,83a7698,eco_vt (flow timing; not signed off),33.91,0.0,5.01,n/a,0,n/a,n/a
