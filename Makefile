@@ -225,6 +225,8 @@ layout-reports: finish
 	  $(OPENROAD) -log $(LOGS)/report_clocks_shift_ff.log scripts/report_clocks.tcl
 	env INPUT_ODB=$(FINAL)/6_final.odb $(OPENROAD) -log $(LOGS)/check_lane_outputs.log \
 	  scripts/check_lane_outputs.tcl > $(REPORTS)/lane_outputs.txt
+	env INPUT_ODB=$(FINAL)/6_final.odb $(OPENROAD) -log $(LOGS)/report_pins.log \
+	  scripts/report_pins.tcl > $(REPORTS)/pins.txt
 
 # Project checks that sign-off does not make
 model-check:

@@ -5,18 +5,18 @@ Ravine-TMX is a flat hard block that the chip places sixteen times, once per
 link. The PHY abuts its west edge with four lanes and their recovered clocks,
 the fabric buses leave on the east edge, APB comes in from the north and the
 scan ports sit on the south edge. The block runs at 1.0 GHz in ASAP7 and holds
-ten fakeram macros. Figures measured on the layout come from run route-06, the
-database of releases 1.0 and 1.1, on its final database and its views, and the
-rest are taken from the flow scripts and the constraints. Release 1.2 is laid
-out afresh (run route-07) and is not yet signed off. `Release 1.2`_ below
-gives what it changes.
-The outline, the power grid and the pin groups are the same in every run since
-route-04; the positions of single pins inside a group are the pin placer's and
-moved between runs.
+ten fakeram macros. Figures measured on the layout come from run route-07,
+the database of release 1.2, on its final database and its views, and the
+rest are taken from the flow scripts and the constraints. `Release 1.2`_ below
+gives what it changes against releases 1.0 and 1.1. The outline, the power
+grid and the pin groups are the same in every run since route-04. The
+positions of single pins inside a group are the pin placer's and moved between
+runs. ``make layout-reports`` writes the pin and strap positions below to
+``build/reports/pins.txt``.
 
 .. image:: layout.png
    :width: 600
-   :alt: placed cells of route-06 by unit, with macros, the M7 band and the pins
+   :alt: placed cells of route-07 by unit, with macros, the M7 band and the pins
 
 Outline
 -------
@@ -41,7 +41,7 @@ east edges and on M5 on the north and south edges. Pins stand at least 0.096 um
 apart (two tracks). The block has 1,623 signal ports, and the abstract lists
 1,625 pins with ``VDD`` and ``VSS``.
 
-.. list-table:: Pin edges, route-06
+.. list-table:: Pin edges, route-07
    :header-rows: 1
 
    * - Edge
@@ -52,12 +52,12 @@ apart (two tracks). The block has 1,623 signal ports, and the abstract lists
      - M4
      - lanes 0 to 3 from the south with ``rx_clk0`` to ``rx_clk3``, then
        ``core_clk`` and ``rst_core_n``
-     - y 11.34 to 122.99 um
+     - y 11.34 to 125.87 um
    * - East
      - M4
      - ``fab_tx_*`` (521 pins), ``fab_rx_*`` (584), ``probe_*`` (129), from the
        south
-     - y 2.51 to 101.87, 103.02 to 158.99 and 215.63 to 227.92 um
+     - y 4.62 to 101.87, 103.02 to 158.99 and 215.63 to 227.92 um
    * - North
      - M5
      - ``apb_*``, ``pclk``, ``rst_apb_n``, ``trig_in``
@@ -75,7 +75,7 @@ interleaved and no bit order is kept. The PHY has to take the order from the
 abstract. Lane 3's group includes mid-height, so ``core_clk`` and
 ``rst_core_n`` sit among its pins.
 
-.. list-table:: Lane pins on the west edge, route-06 (pin centres, y in um)
+.. list-table:: Lane pins on the west edge, route-07 (pin centres, y in um)
    :header-rows: 1
 
    * - Lane
@@ -97,8 +97,8 @@ abstract. Lane 3's group includes mid-height, so ``core_clk`` and
    * - 3
      - 94 to 123
      - 104.32
-     - 94.09 to 95.53 (16 transmit pins), one transmit pin at 109.55, and
-       118.19 to 122.99 around ``core_clk``
+     - 94.09 to 96.11 (18 transmit pins), one transmit pin at 106.86, two at
+       114.06 and 115.31, and 117.32 to 122.99 (46 pins) around ``core_clk``
 
 The ports, their widths and their functions are in the Ravine-TMX interface,
 section Ports. The design does not read ``apb_paddr[1:0]`` or ``apb_penable``.
@@ -114,24 +114,24 @@ only the middle third of the core, x = 54.72 to 107.28 um or 821 tracks, which
 is 23 tracks short of a third. The block's database carries an M7 routing obstruction there,
 so neither its signals nor its power grid use M7 inside the band. The abstract
 is written with that obstruction taken out, and it has no M7 obstruction in
-the band (route-06 views), so the chip's router sees the band open.
+the band (route-07 views), so the chip's router sees the band open.
 
 The chip's wires in the band pass between the block's M6 straps below and its
 M8 straps and M9 supply pins above. The M6 straps are widened so that they
 carry the supply across the band without M7. The highest static drop of the
-block, 2.152% on VDD (signoff-05, ``make drop-report``), lies under the band,
-against 1.066% outside it.
+block, 2.138% on VDD (signoff-08, ``make drop-report``), lies under the band,
+against 1.019% outside it.
 
 Power grid
 ----------
 
 The supply pins are the block's M9 straps. The chip must connect its grid to
 all fifteen of them, because the static drop analysis of sign-off took every
-M9 pin shape as an ideal supply. The block drew 78.07 mW in the sustained workload
-of signoff-05, and the drop analysis assumes 4 mW for each 256x64 macro and
+M9 pin shape as an ideal supply. The block drew 78.24 mW in the sustained workload
+of signoff-08, and the drop analysis assumes 4 mW for each 256x64 macro and
 7 mW for each 256x128 macro.
 
-.. list-table:: Upper straps, route-06 (um from the die origin)
+.. list-table:: Upper straps, route-07 (um from the die origin)
    :header-rows: 1
 
    * - Layer
@@ -179,7 +179,7 @@ clocks the transmit lanes, and each ``rx_clkn`` clocks only lane n's receive
 side. The LEF gives the clock pins ``USE SIGNAL``, and the Liberty marks them as
 clocks.
 
-.. list-table:: Clock pins, route-06
+.. list-table:: Clock pins, route-07
    :header-rows: 1
 
    * - Clock
@@ -200,12 +200,12 @@ clocks.
    * - ``pclk``
      - 10000 ps
      - north, M5
-     - x 117.408 to 117.432 um
+     - x 115.488 to 115.512 um
      - 86 flops
 
 For top-level balancing, the Liberty views give each clock pin a
 ``min_clock_tree_path`` and a ``max_clock_tree_path``: the earliest and the
-latest clock arrival at the block's sinks, written from the route-06 final
+latest clock arrival at the block's sinks, written from the route-07 final
 database with its SPEF, one corner in each OpenROAD session and without the
 input driver of the block's SDC. The table quotes their first value (the
 fastest input transition). Their spread matches the 5% early and late derate
@@ -214,7 +214,7 @@ on top of the sinks' own spread. The project's clock report
 cancelled and with the SDC's ``BUFx4_ASAP7_75t_L`` in front of the pin, and
 it counts the macros' clock pins as sinks.
 
-.. list-table:: Insertion delay from the clock pin, route-06 (ps, rising edge)
+.. list-table:: Insertion delay from the clock pin, route-07 (ps, rising edge)
    :header-rows: 1
 
    * - Clock
@@ -223,41 +223,41 @@ it counts the macros' clock pins as sinks.
      - FF Liberty min, max
      - FF clock report min, max
    * - ``core_clk``
-     - 203.6, 266.1
-     - 241.8, 291.0
-     - 129.1, 178.5
-     - 144.4, 185.8
+     - 204.7, 277.9
+     - 244.9, 303.3
+     - 132.7, 190.6
+     - 149.7, 197.7
    * - ``rx_clk0``
-     - 75.8, 85.9
-     - 98.3, 101.6
-     - 48.9, 56.2
-     - 59.0, 62.6
+     - 75.7, 85.9
+     - 96.8, 100.4
+     - 48.7, 56.0
+     - 58.3, 61.8
    * - ``rx_clk1``
-     - 71.9, 80.9
-     - 89.1, 92.1
-     - 45.5, 51.9
-     - 53.7, 56.6
+     - 71.3, 80.6
+     - 88.2, 91.6
+     - 45.0, 52.2
+     - 53.0, 56.9
    * - ``rx_clk2``
-     - 71.0, 82.6
-     - 88.0, 93.7
-     - 44.6, 54.2
-     - 52.6, 58.9
+     - 70.5, 81.4
+     - 87.3, 92.5
+     - 43.9, 52.4
+     - 51.8, 57.2
    * - ``rx_clk3``
-     - 72.6, 83.9
-     - 91.0, 96.2
-     - 45.8, 54.5
-     - 54.5, 59.7
+     - 71.5, 81.7
+     - 88.4, 92.5
+     - 45.1, 52.6
+     - 53.1, 57.2
    * - ``pclk``
-     - 47.0, 52.8
-     - 60.3, 61.5
-     - 30.2, 34.1
-     - 36.7, 38.1
+     - 46.0, 52.1
+     - 58.9, 60.8
+     - 29.2, 33.4
+     - 35.6, 37.4
 
-The clock report gives a ``core_clk`` skew of 49.1 ps at SS and 41.5 ps at FF
-(route-06). Its latest ``core_clk`` sink lies 24.9 ps after the Liberty maximum,
+The clock report gives a ``core_clk`` skew of 58.4 ps at SS and 48.0 ps at FF
+(route-07). Its latest ``core_clk`` sink lies 25.4 ps after the Liberty maximum,
 which is about what the SDC's driver adds. The chip's own driver takes its
-place. The ten macros' clock pins arrive between 241.8 ps (the transmit slot
-table, the earliest sink) and 282.7 ps at SS in the clock report.
+place. The ten macros' clock pins arrive between 262.3 ps (bank 0, low half)
+and 281.3 ps (bank 1, high half) at SS in the clock report.
 
 Port budgets
 ------------
@@ -345,7 +345,7 @@ passes a second one into ``core_clk`` for the APB bridge's core half. The SDC
 bounds each reset port to its first synchronizer flop by 700 ps and gives it no
 other budget.
 
-.. list-table:: Reset ports, route-06
+.. list-table:: Reset ports, route-07
    :header-rows: 1
 
    * - Port
@@ -357,11 +357,11 @@ other budget.
      - ``core_clk``
      - the core logic and registers, tables and ring excepted
    * - ``rst_rx0_n`` to ``rst_rx3_n``
-     - west, M4, in the lane's group (y 27.456, 58.464, 85.824, 122.496 um)
+     - west, M4, in the lane's group (y 27.456, 58.464, 88.704, 119.712 um)
      - ``rx_clkn``
      - lane n's receive side
    * - ``rst_apb_n``
-     - north, M5, x 112.416 um
+     - north, M5, x 111.840 um
      - ``pclk``, and ``core_clk`` for the bridge
      - both halves of the APB bridge
 
@@ -383,28 +383,24 @@ The block has full scan with thirteen chains. In ``shift`` the tester holds
 ``scan_en`` at 1 and runs all six clocks at 10 ns. Each chain starts at
 ``scan_in[c]`` and ends at ``scan_out[c]``, both on the south edge. A chain
 with odd inversion shows its input inverted at ``scan_out``. The lengths and
-polarities were measured by shifting every chain of the route-06 final netlist
+polarities were measured by shifting every chain of the route-07 final netlist
 in simulation.
 
-.. list-table:: Scan chains, route-06
+.. list-table:: Scan chains, route-07
    :header-rows: 1
 
    * - Chains
      - Clock
      - Length (flops)
      - ``scan_out`` against ``scan_in``
-   * - 0, 4 and 5
+   * - 0 and 4
      - ``core_clk``
      - 1,710 each
      - true
-   * - 1, 2, 3 and 6
+   * - 1, 2, 3, 5, 6 and 7
      - ``core_clk``
      - 1,709 each
      - inverted
-   * - 7
-     - ``core_clk``
-     - 1,708
-     - true
    * - 8 to 11
      - ``rx_clk0`` to ``rx_clk3``
      - 325 each
@@ -414,8 +410,7 @@ in simulation.
      - 86
      - true
 
-The chains hold 15,060 scan flops in all, three more than before the
-transmit lanes kept their own control flops. No chain ends on a synchronizer's
+The chains hold 15,060 scan flops in all. No chain ends on a synchronizer's
 first flop. The clock gates take ``scan_en`` as their test enable.
 
 Hand-off views
@@ -439,7 +434,7 @@ Hand-off views
      - ``views/ravine_tmx_SS.lib``, ``views/ravine_tmx_FF.lib``
      - timing models of ``func`` with propagated clocks, at SS (0.63 V, 100 C)
        and FF (0.77 V, 0 C), without input drivers, with 2,461 arcs each
-       (route-06) and the clock tree paths above
+       (route-07) and the clock tree paths above
    * - Netlist
      - ``results/6_final.v``
      - the flat netlist with scan, without taps and fill
@@ -464,21 +459,22 @@ changed. ``make gds`` rebuilds the GDS, ``make finish`` the netlist and SPEF,
 and ``make floorplan-picture`` the picture above.
 
 The hand-off views have not been tried in a chip's timing. Loaded in plain
-OpenSTA on the final netlist and SPEF of route-06, the standalone SDCs give the
-flow's own worst setup at SS (+53.61 ps in ``func``, +383.30 ps in ``shift``)
-and hold at FF (+7.28 ps) exactly (``make views-check`` in run route-06). With
-the standalone ``func`` SDC, setup at FF reads 20.34 ps lower than the flow's,
-because its ``-max`` budgets carry the SS arrivals.
+OpenSTA on the final netlist and SPEF of route-07, the standalone SDCs give the
+flow's own worst setup at SS (+33.91 ps in ``func``, +367.62 ps in ``shift``)
+and hold at FF (+5.01 ps) exactly (``make views-check`` in run route-07). With
+the standalone ``func`` SDC, setup at FF reads 63.66 ps lower than the flow's,
+because its ``-max`` budgets carry the SS arrivals. The trial top of the same
+check reached all 1,623 signal pins of the abstract with no router violation.
 
 ``make liberty-arcs`` compares 72 arcs of the Liberty models on eleven ports
 with the flow's own timing, one corner a session (``tests/views/check_liberty_arcs.tcl``).
-On the release 1.0 database, rebuilt as route-06 in run eco-03, every setup
-arc agrees exactly and every hold arc reads 0.09 to 1.00 ps low, but the
-clock-to-output arcs read up to 5.96 ps low (``fab_tx_ready`` at SS, and
-2.90 ps on ``lane_tx0_ctrl``). ``write_timing_model`` leaves out the block's
-own wire on the output port's net (1.88 fF on ``fab_tx_ready``), so the models
-are optimistic by that wire's delay. The check fails on these arcs and the
-miss is listed as an open item below.
+On route-07 every setup arc agrees exactly and the hold arcs read 0.11 to
+1.58 ps low (``trig_in`` at SS, and 1.09 ps on ``apb_pwdata[0]``), but the
+clock-to-output arcs read up to 3.92 ps low (``fab_tx_ready`` at SS, and
+1.78 ps on ``lane_tx0_ctrl``). ``write_timing_model`` leaves out the block's
+own wire on the output port's net, so the models are optimistic by that wire's
+delay. The check fails on five of the 72 arcs, and the miss is listed as an
+open item below.
 
 Release 1.1
 -----------
@@ -503,27 +499,29 @@ changes the following:
 - The reserved M7 band is 54.00 to 108.00 um, 0.72 um wider on each side.
 - Every cell and wire is placed and routed anew, so the netlist, GDS, SPEF,
   abstract, Liberty models and SDCs are new and come from ``build/flow/results``
-  and ``build/views``. Pins keep their groups, but their order inside a group
+  and ``build/flow/views``. Pins keep their groups, but their order inside a group
   is the pin placer's and must be taken from the new abstract.
 
 Open items
 ----------
 
 - **Lane pin order:** the order inside each lane group is the pin placer's, and
-  lane 3's pins lie in three clusters (16, 1 and 50 pins) around ``core_clk``. The lane budgets
+  lane 3's pins lie in four clusters (18, 1, 2 and 46 pins), the last around
+  ``core_clk``. The lane budgets
   assume that the PHY abuts the block, so the PHY's pins must follow this
   order, or the chip must route a short reorder that the budgets do not allow
   for.
 - **Abstract:** the stock obstructions of route-04 reached into 1,620 of the
   1,623 signal pins and left only the outer 12 to 84 nm free. The cut-back
   obstructions replace them, and a trial top routed a net to every pin with no
-  violation (views-01, and again on route-06). No chip's own router has been
+  violation (views-01, and again on route-06 and route-07). No chip's own router has been
   tried on it.
 - **Liberty clock-to-output:** the models' clock-to-output arcs read up to
-  5.96 ps lower than the block's own timing, and hold check arcs up to 1.00 ps
-  lower. Until the views script adds the port nets' own wire, the chip should
-  time the block flat from the netlist and SPEF, or add 6 ps to these arcs.
-- **Hold margin:** hold slack is +7.29 ps at FF in route-06 (signoff-05), on a
+  3.92 ps lower than the block's own timing, and hold check arcs up to 1.58 ps
+  lower (route-07). Until the views script adds the port nets' own wire, the
+  chip should time the block flat from the netlist and SPEF, or add 4.5 ps to
+  the clock-to-output arcs and 2 ps to the hold arcs.
+- **Hold margin:** hold slack is +5.01 ps at FF in route-07 (signoff-08), on a
   scan input. A chip that times the block flat may read a few ps less.
 - **Macro views:** the fakeram macros have typical views only and no layout, so
   the timing through them, the power, the drop and the GDS near them are

@@ -176,7 +176,140 @@ wire length of 732,790 um:
    ECO Vt: 0 buffers swapped, hold WNS 5.01 ps, setup WNS 33.91 ps
 
 By the flow's own timing the routed database meets setup at SS with 33.91 ps
-and hold at FF with 5.01 ps, against 53.61 ps and 7.29 ps in route-06. These
-are not sign-off figures. At the last commit the finish stage, the GDS, the
-views, the project's reports and both sign-off runs had not run; they were
-left to the next session, from the stage databases saved in the build folder.
+and hold at FF with 5.01 ps, against 53.61 ps and 7.29 ps in route-06.
+
+Finish, GDS and views
+---------------------
+
+The first session ended during the finish stage. In the next one ``make gds
+THREADS=12`` at commit 20db963 found every stage up to the Vt ECO unchanged
+and ran only finish (413 s) and GDS (38 s) on the saved databases:
+
+::
+
+   final: SS setup WNS 33.9 ps, TNS 0.0 ps; FF hold WNS 5.0 ps; 82332 cells, 12568.3 um2, utilization 56.0%
+   Finish: all checks passed
+   gds: wrote build/flow/results/6_final.gds, 143 cells, 18 via cells, 0 errors
+
+The views (SS Liberty 343 s, FF 220 s), their checks and the project's reports
+then ran at four threads beside the whole sign-off run (runs/signoff-08.rst):
+
+::
+
+   Views: build/flow/views/ravine_tmx_SS.lib, 1339212 bytes, 1625 pins, 2461 timing arcs
+   Views: abstract, 1623 of 1623 signal pins clear of obstructions
+   Trial route: 1623 signal pins, 1623 reached from the top's ports, 0 not reached, 0 router violations
+   SDC func: pass, SS setup 33.91 ps against 33.9 ps in build/flow/reports/final_metrics.json
+   SDC func: pass, FF hold 5.01 ps against 5.0 ps in build/flow/reports/final_metrics.json
+   Liberty arcs: FAIL, 5 failures, 5 of 72 arcs outside the limits, 144 s
+
+The Liberty check fails as on releases 1.0 and 1.1, now by up to 3.92 ps on
+``fab_tx_ready`` (clock-to-output at SS) and 1.58 ps on ``trig_in`` (hold at
+SS), and stays in ``signoff/pending``. The views script is unchanged.
+
+Project reports on the final database
+-------------------------------------
+
+``make layout-reports`` (build/reports), excerpts:
+
+::
+
+   Clock insertion and skew, func mode at SS, nominal arrivals (OCV derates cancelled)
+   clock     timed_sinks    min_ps    max_ps   skew_ps      limits_ps  result
+   core_clk  13684/13684     244.9     303.3      58.4       350 / 80  pass
+   rx_clk0       325/325      96.8     100.4       3.6       350 / 80  pass
+   rx_clk1       325/325      88.2      91.6       3.5       350 / 80  pass
+   rx_clk2       325/325      87.3      92.5       5.2       350 / 80  pass
+   rx_clk3       325/325      88.4      92.5       4.0       350 / 80  pass
+   pclk            86/86      58.9      60.8       1.8         - / 80  pass
+
+   Clock insertion and skew, func mode at FF
+   core_clk  13684/13684     149.7     197.7      48.0       350 / 80  pass
+   rx_clk0       325/325      58.3      61.8       3.6       350 / 80  pass
+   rx_clk1       325/325      53.0      56.9       3.9       350 / 80  pass
+   rx_clk2       325/325      51.8      57.2       5.4       350 / 80  pass
+   rx_clk3       325/325      53.1      57.2       4.1       350 / 80  pass
+   pclk            86/86      35.6      37.4       1.8         - / 80  pass
+
+   Lane outputs, core_clk to lane_txN_data and lane_txN_ctrl, with OCV derates, SS
+   lane    ports    min_ps    max_ps   hold_slack_ps   setup_slack_ps  result
+   0          33     337.2     486.1           329.2             33.9  pass
+   1          33     339.8     445.3           331.8             74.7  pass
+   2          33     342.7     436.6           334.7             83.4  pass
+   3          33     340.1     430.1           332.1             89.9  pass
+   spread              5.5      56.0
+   (FF: spread 3.3 ps min, 27.0 ps max)
+
+   report_gray: all 16 buses within limits at SS
+   worst bit delay 418.4 ps at SS (g_lane[1].u_lane_rx.rd_gray), 245.8 ps at FF
+   worst spread 27.1 ps at SS, 12.1 ps at FF; limits 700 ps and 120 ps
+
+   database                                    cells     slvt slvt_pct   cell_um2  macro_um2 util_pct
+   build/flow/2_1_floorplan.odb                71181     2570      3.6    10153.1     8426.9     49.6
+   build/flow/3_3_place.odb                    77285     2545      3.3    11879.1     8426.9     54.2
+   build/flow/results/6_final.odb              82332     3024      3.7    12743.6     8426.9     56.5
+
+   lane outputs: pass
+
+The ``shift`` tables give the same insertion and skew. ``core_clk`` skew is
+58.4 ps at SS, 9.3 ps more than in route-06 and within the 80 ps limit.
+Lane 0's latest output moved 19.7 ps later than in route-06, which makes the
+lane clock-to-output spread 56.0 ps (40.9 ps in route-06); the specification
+only asks for it to be reported.
+
+Scan shift on the final netlist: ``SCAN PASS: 13 chains shifted at their
+expected length and polarity`` (chains 0 and 4 have 1,710 flops and keep the
+polarity, chains 1 to 3 and 5 to 7 have 1,709 and invert, 15,060 flops in
+all). Four-state simulation: ``XCHECK PASS: rtl, DESKEW_DEPTH 4`` with ``ID``
+52545804. Model check: ``PASSED: 0 failure(s)``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - route-06 (release 1.0)
+     - route-07 (release 1.2)
+   * - Hold buffers at the clock tree, global route, ECO
+     - 1,463, 197, 24
+     - 1,670, 171, 16
+   * - Cells at placement, final
+     - 77,202, 81,967
+     - 77,285, 82,332
+   * - Setup WNS at SS, sign-off
+     - +53.61 ps
+     - +33.91 ps
+   * - Hold WNS at FF, sign-off
+     - +7.29 ps
+     - +5.01 ps
+   * - Power, static drop VDD / VSS
+     - 78.07 mW, 2.152% / 1.729%
+     - 78.24 mW, 2.138% / 1.754%
+   * - ``core_clk`` insertion and skew at SS
+     - 241.8 to 291.0 ps, 49.1 ps
+     - 244.9 to 303.3 ps, 58.4 ps
+   * - ``core_clk`` insertion and skew at FF
+     - 144.4 to 185.8 ps, 41.5 ps
+     - 149.7 to 197.7 ps, 48.0 ps
+   * - Gray bit delay and spread, worst, SS
+     - 413.5 ps, 22.8 ps
+     - 418.4 ps, 27.1 ps
+   * - Utilization, floorplan, placed, final
+     - 49.6%, 54.2%, 56.4%
+     - 49.6%, 54.2%, 56.5%
+   * - SLVT share, final
+     - 4.0%
+     - 3.7%
+   * - Wire length
+     - 718,526 um
+     - 732,791 um
+   * - M7 band
+     - 821 tracks
+     - 844 tracks
+
+Not checked: the DRC deck runs on 85 of the die's 425 windows (three more
+draws are in runs/signoff-08.rst). The fakeram macros have typical views only.
+``flow/scripts/pdn.tcl`` still calls the band the middle third of the core in
+a comment, as noted above.
