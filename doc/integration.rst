@@ -488,7 +488,8 @@ Release 1.2
 -----------
 
 Release 1.2 replaces 1.0 and 1.1 with one layout from the current RTL (run
-route-07), on the same outline, pin groups and power grid. For the chip it
+route-07), on the same outline, pin groups and power grid, and is signed off
+in a whole and a ``--release`` sign-off run (signoff-08). For the chip it
 changes the following:
 
 - ``CTRL`` bit 5 (``soft_trigger``, write-only, reads 0) fires a trigger as a

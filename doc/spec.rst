@@ -595,7 +595,8 @@ Releases
 Release 1.0 was the block as described above, laid out from the frozen RTL.
 Release 1.1 added the software trigger as an ECO on the 1.0 database. Release
 1.2 is the current block, laid out afresh through the whole flow on the frozen
-outline, and it replaces both.
+outline (run route-07), and it replaces both. It is signed off in a whole and
+a ``--release`` sign-off run (signoff-08).
 
 Release 1.2 holds three changes against 1.0:
 

@@ -47,3 +47,4 @@ route-07,2026-12-24,83a7698,global_route,12.1,0.0,6.1,0,n/a,12566.7,82315
 route-07,2026-12-24,83a7698,eco_vt (flow timing; not signed off),33.91,0.0,5.01,n/a,0,n/a,n/a
 route-07,2026-12-25,20db963,final,33.9,0.0,5.0,n/a,0,12568.3,82332
 signoff-08,2026-12-25,20db963,whole sign-off run of release 1.2 (route-07),33.91,0.0,5.01,n/a,0,12568,82332
+signoff-08,2026-12-25,20db963,release run of release 1.2 (route-07),33.91,0.0,5.01,n/a,0,12568,82332

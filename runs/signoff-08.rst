@@ -86,3 +86,53 @@ of clock and data, 20 ps later than route-06's worst lane output.
 The recorded figures replaced route-06's rows of ``ravine_tmx`` in
 ``runs/signoff.csv``. The rows of ``ravine_tmx_soft_trigger`` belong to the
 release 1.1 ECO configuration and were left as they were.
+
+Release run
+-----------
+
+Once the recorded run had written ``runs/signoff.csv``,
+
+::
+
+   signoff run signoff/ravine_tmx.toml --release -j 12 --out build/signoff/release
+
+ran on the same database from 04:38:28 to 06:37:11 (1 hour 59 minutes), with
+the DRC draws below beside it. It plants the faults marked for a release as
+well, and compares the figures with ``runs/signoff.csv``:
+
+::
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 3768 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ravine_tmx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every planted fault was caught, each by the check it was planted for:
+
+::
+
+   prdata_reset        XCHECK FAIL: apb_prdata is unknown
+   slvt_swap           report_vt: FAIL, SLVT share
+   lane_port_swap      FAIL lane_tx1_ctrl is driven by
+   flipped_ring_macro  not N or MY
+   gray_bit_detour     report_gray: FAIL at SS, g_lane[1].u_lane_rx.wr_gray: spread
+   clock_leaf_detour   report_clocks: FAIL in func at SS, core_clk: skew
+   scan_enable_tied    SCAN FAIL: chain mismatch
+   rx_bubble           LINK FAIL: link_gbps
+   tx_bubble           LINK FAIL: link_gbps
+
+The planted Gray detour reads a spread of 176.8 ps against 120, and the
+planted clock leaf detour a ``core_clk`` skew of 127.4 ps against 80 (and an
+insertion of 372.4 ps against 350).
+
+Further DRC draws
+-----------------
+
+The deck runs on 85 of the die's 425 windows. Further draws on the same GDS,
+each ``signoff run signoff/ravine_tmx.toml --only drc --seed N -j 2 --out
+build/signoff/drc_seedN``:
+
+::
+
+   seed 2: PASS  drc          3 of 3 items passed, 3682 s
+           note: 79480 markers lie in 16 rules that stock blocks break too, and are not judged
