@@ -136,3 +136,13 @@ build/signoff/drc_seedN``:
 
    seed 2: PASS  drc          3 of 3 items passed, 3682 s
            note: 79480 markers lie in 16 rules that stock blocks break too, and are not judged
+   seed 3: PASS  drc          3 of 3 items passed, 3079 s
+           note: 77429 markers lie in 16 rules that stock blocks break too, and are not judged
+   seed 4: PASS  drc          3 of 3 items passed, 3009 s
+           note: 80001 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The draws of seeds 2 and 3 ran beside the release run, and those of 3 and 4
+beside each other, so their times are long. Not checked: sign-off does not
+report which windows a draw takes, so how much of the die the four draws cover
+together is not known. The fakeram macros have typical views only, so their
+paths, power and the IR drop are estimates.
